@@ -1,0 +1,154 @@
+Weser-RX interface
+==================
+
+This document specifies what is seen at the ports and registers of ``weser_rx``. The
+processing behind them is specified in :doc:`plan`.
+
+Ports
+-----
+
+====================  ===  =====  ====  ======================================================
+port                  dir  width  clock function
+====================  ===  =====  ====  ======================================================
+``clk``               in   1            core clock, 115 MHz
+``rst_n``             in   1            core reset, active low, asynchronous assertion
+``s_axis_tdata``      in   32     clk   I in [11:0], Q in [27:16], two's complement
+``s_axis_tuser``      in   4      clk   branch in [3], carrier 0 to 5 in [2:0]
+``s_axis_tlast``      in   1      clk   last sample (509) of the frame on that stream
+``s_axis_tvalid``     in   1      clk   sample valid
+``s_axis_tready``     out  1      clk   slice accepts a sample
+``m_axis_tdata``      out  16     clk   soft bits of one symbol: first bit [7:0], second [15:8]
+``m_axis_tuser``      out  12     clk   erased [11], carrier [10:8], burst symbol [7:0]
+``m_axis_tlast``      out  1      clk   last beat of a carrier's burst
+``m_axis_tvalid``     out  1      clk   beat valid
+``m_axis_tready``     in   1      clk   decoder accepts a beat
+``irq``               out  1      clk   error-record interrupt, active high, level
+``pclk``              in   1            APB clock, 50 MHz, asynchronous to ``clk``
+``presetn``           in   1            APB reset, active low, asynchronous assertion
+``paddr``             in   12     pclk  byte address; [1:0] are ignored
+``psel``              in   1      pclk  APB4 select
+``penable``           in   1      pclk  APB4 enable
+``pwrite``            in   1      pclk  write
+``pwdata``            in   32     pclk  write data
+``pstrb``             in   4      pclk  byte strobes of a write
+``pprot``             in   3      pclk  ignored
+``prdata``            out  32     pclk  read data, valid with ``pready``
+``pready``            out  1      pclk  transfer ends
+``pslverr``           out  1      pclk  transfer failed (core in reset), valid with ``pready``
+``scan_en``           in   1            scan shift enable, 0 in functional mode
+``test_mode``         in   1            test mode, 0 in functional mode
+``scan_in``           in   8            scan chain inputs, chains 0 to 6 on ``clk``, 7 on ``pclk``
+``scan_out``          out  8            scan chain outputs, tied low in the RTL
+====================  ===  =====  ====  ======================================================
+
+Both AXI4-Stream ports follow the AXI4-Stream handshake: a beat moves in a cycle where
+``tvalid`` and ``tready`` are both high, and a valid beat holds its payload until it moves.
+
+While the core is in reset (``rst_n`` low, and until two ``clk`` edges after its
+release) ``s_axis_tready`` and ``m_axis_tvalid`` are low and ``irq`` is low. The slice
+accepts at most one sample in any 12 consecutive cycles and drops the samples of a stream
+until that stream's first ``s_axis_tlast`` after a core reset.
+
+Soft-bit stream
+~~~~~~~~~~~~~~~
+
+Each drained carrier produces, in carrier order 0 to 5, either 220 beats (burst symbols
+110 down to 1, then 121 up to 230) or a single erased beat (symbol 0, data zero). The
+erased bit of a 220-beat burst is valid on its last beat and zero on the others. A
+positive soft bit means that the bit is more likely 0.
+
+Registers
+---------
+
+All registers are 32 bits wide. Unmapped addresses read as zero and ignore writes.
+``pslverr`` is set only for an access that meets a core reset. Writes honour ``pstrb``.
+The error-record bank follows the layout of the RERI error-record bank (ENGAGE-V: A
+RERI-Compliant RISC-V Module for RAS in Space Applications, section II.A, Table I), with
+each 64-bit register seen as two 32-bit words, the low one first. Fields of the high words
+that are not listed read zero.
+
+General registers
+~~~~~~~~~~~~~~~~~
+
+=======  ================  ======  ==============================================================
+offset   name              access  content (reset value)
+=======  ================  ======  ==============================================================
+0x000    ``ID``            RO      0x5752_0001
+0x004    ``CONFIG``        RO      ``FF_TAPS`` [2:0], number of error records [7:4] (4)
+0x008    ``STATUS``        RO      drain active [0], correlator active [1],
+                                   ``taps_valid`` [13:8], ``timing_valid`` [21:16] (0)
+0x00C    ``FRAMES``        RO      drains started since reset, wraps (0)
+0x010    ``ERASED``        RO      bursts erased since reset, wraps (0)
+0x014    ``DRAIN_MAX``     RW      largest slot drain in cycles since cleared; any write clears (0)
+0x018    ``LOST``          RW      events lost (queue full or no record), saturates at 65,535;
+                                   any write clears (0)
+=======  ================  ======  ==============================================================
+
+The slot drain counts cycles from the handshake of the frame's last ``s_axis_tlast`` to the
+acceptance of the frame's last soft-bit beat.
+
+Error-record bank
+~~~~~~~~~~~~~~~~~
+
+=======================  =====================  ======  =========================================
+offset                   name                   access  content (reset value)
+=======================  =====================  ======  =========================================
+0x100, 0x104             ``vendor_n_imp_id``    RO      low 0x5752_0001, high 0
+0x108, 0x10C             ``bank_info``          RO      records [7:0] (4), layout version [15:8] (1)
+0x110, 0x114             ``valid_summary``      RO      record ``i`` valid in bit ``i`` (0)
+0x140 + 64i, +4          ``control_i``          RW      see below (0x0000_000D)
+0x148 + 64i, +4          ``status_i``           RW1C    see below (0)
+0x150 + 64i, +4          ``addr_i``             RO      word address [8:0], buffer [11:9] (0)
+0x158 + 64i, +4          ``info_i``             RO      carrier [2:0], reader [5:4], syndrome
+                                                        [14:8], frame number [31:16] (0)
+0x160 + 64i, +4          ``suppl_info_i``       RO      0
+0x168 + 64i, +4          ``timestamp_i``        RO      cycle count at the first event, 48 bits:
+                                                        low word [31:0], high word [15:0] (0)
+=======================  =====================  ======  =========================================
+
+``control_i``: logging enable [0] (reset 1), CE signals ``irq`` [1] (reset 0), UED
+signals [2] (reset 1), UEC signals [3] (reset 1). A record whose logging enable is 0 takes
+no new event and is not replaced.
+
+``status_i``: valid ``V`` [0], ``CE`` [1], ``UED`` [2], ``UEC`` [3], ``MO`` [4] (an
+earlier record was replaced), error code [15:8], corrected-error count [31:16]. Writing 1
+to bit 0 clears the whole record (status, address, information and timestamp). Other bits
+ignore writes.
+
+Reader codes in ``info_i``: 0 engine, 1 correlator, 2 writer, 3 sequencer. The syndrome is
+``{P, S[5:0]}`` of the buffer word, zero for events that name no word. The frame number is
+the count of ``FRAMES`` when the event was logged. The cycle counter starts at zero after a
+core reset.
+
+``irq`` is high while a valid record has a class whose signalling bit is set.
+
+Where requests meet
+-------------------
+
+=====================================================  ===========================================
+case                                                   outcome
+=====================================================  ===========================================
+buffer write and an engine or correlator read on the   the write is performed, the reader stalls
+same buffer in one cycle                               one cycle and reads the word afterwards
+two buffer events in one cycle                         both are queued, lower buffer index first
+buffer events, an overrun and an erasure in one cycle  queued in that order; a fifth event in the
+                                                       full queue is lost and counted in ``LOST``
+an event for a word that a valid record names          merged into that record (class raised,
+                                                       CE count increased)
+a fifth record needed                                  replaces the lowest-index record of the
+                                                       lowest class below the new one, with
+                                                       ``MO``; else the event is lost
+APB access while the bank has an event to log          the access is performed first; the event
+                                                       is logged in a later cycle, so a read
+                                                       shows the state before it and a clear
+                                                       happens before it
+write to ``DRAIN_MAX`` as a drain ends                 the clear is applied first, then the new
+                                                       drain's figure
+write to ``LOST`` as an event is lost                  the clear is applied first, then the count
+correlator and engine on the read path                 never at once: a carrier that becomes
+                                                       ready during a drain is skipped, and a
+                                                       drain waits until the correlator is idle
+correlator result and engine on the state memory       the correlator writes only while no drain
+                                                       runs
+APB access during a core reset                         ends at once with ``pslverr``, no effect
+=====================================================  ===========================================

@@ -1,0 +1,587 @@
+Weser-RX specification
+======================
+
+Weser-RX is one receiver slice of a TETRA base-station baseband ASIC. It equalizes and
+demodulates the uplink normal bursts of six pi/4-DQPSK carriers, each received on two
+diversity branches, and passes soft bits to the channel decoder. The slice is hardened as
+one flat IHP SG13G2 block, ``weser_rx``, clocked at 115 MHz, with eight SRAM macros and
+about 32,000 placed cells.
+
+The ports and registers are specified in :doc:`interface`. The review of this plan is kept
+in :doc:`design_review`. Integration notes for the chip are in :doc:`integration`.
+
+Every number in this document that the reference model uses is given once, here. The model
+(``model/``) and the RTL must agree bit for bit on every soft bit, flag and record field.
+
+Rates and the slot frame
+------------------------
+
+The symbol rate is 18 ksymbol/s and a slot lasts 255 symbols. The channelizer delivers
+twelve streams (six carriers, two branches) at two samples per symbol, so each stream
+carries 510 samples a slot. At 115 MHz one slot lasts 1,629,166 core cycles, and the slice
+sees one input sample every 266 cycles on average.
+
+The slice's frame starts 4 symbols after the air slot starts. ``s_axis_tlast`` marks the
+last sample (sample 509) of the frame on each stream. A normal uplink burst of 231 symbols
+(burst symbols 0 to 230) then lies at frame symbols 13 to 243 when its timing offset is
+zero. Its 11-symbol midamble is at burst symbols 110 to 120. Eleven frame symbols follow
+the burst: 4 for the timing search, 4 for the matched filter's delay, 1 for the
+feedforward window and 2 of margin.
+
+Within a frame, sample ``n`` (0 to 509) of a stream belongs to frame symbol ``n / 2``.
+Half-symbol positions in the rest of this document are sample indices ``n``.
+
+Sample input and matched filter
+-------------------------------
+
+A sample beat carries 12-bit I in ``s_axis_tdata[11:0]`` and 12-bit Q in
+``s_axis_tdata[27:16]``, both two's complement. ``s_axis_tuser[3]`` is the branch ``b``
+and ``s_axis_tuser[2:0]`` the carrier ``c`` (0 to 5). The stream number is
+``2c + b``. Beats with carrier 6 or 7 are accepted and dropped. The other bits of
+``s_axis_tdata`` are ignored.
+
+The filter ``mf`` is a 17-tap root-raised-cosine filter (roll-off 0.35) at two samples per
+symbol with symmetric integer taps:
+
+=====  ====  ====  =====  ====  ====  =====  =====  ====
+h[0]   h[1]  h[2]  h[3]   h[4]  h[5]  h[6]   h[7]   h[8]
+=====  ====  ====  =====  ====  ====  =====  =====  ====
+2      9     -24   24     53    -126  -79    568    1024
+=====  ====  ====  =====  ====  ====  =====  =====  ====
+
+with ``h[16-k] = h[k]``. The taps are the continuous pulse at ``t = (k - 8) / 2`` symbols,
+scaled so that ``h[8]`` is 1024 and rounded. Their sum is 1878, so the DC gain from input
+to output is 0.4585.
+
+For sample ``n >= 16`` of a frame the filter forms, separately for I and Q,
+
+.. code-block:: none
+
+   acc  = sum over k = 0..16 of h[k] * x[n - k]
+   y(n - 8) = sat10((acc + 2048) >> 12)
+
+where ``>>`` is an arithmetic shift (floor) and ``sat10`` clips to -512 to 511. This is
+round-half-up with saturation, the rounding used everywhere in the slice. Only samples of
+the current frame enter the sum, so no state crosses a frame boundary and the first frame
+after a reset is filtered exactly like every other frame.
+
+The history of the last 16 samples of each of the 12 streams is kept in ``u_mf_ram``
+(256 x 48). Word ``8 * stream + (n mod 16) / 2`` holds samples ``n`` with ``n`` even in
+bits [23:0] and ``n + 1`` in bits [47:24], I in the low 12 bits of each half. A new
+sample is written through the macro's bit mask into its half. The filter reads eight words
+and runs one serial complex multiply-accumulate, using the symmetry (pre-adding
+``x[n-k] + x[n-16+k]``). It accepts at most one sample in any 12 consecutive cycles, and
+``s_axis_tready`` is low while it is busy. The filter's output reaches the slot writer at
+most 16 cycles after the sample's handshake.
+
+Slot buffers
+------------
+
+Six 512 x 64 macros hold the filtered frame. Buffer ``2p + b`` (``u_slot_buf[2p+b]``)
+holds branch ``b`` of carriers ``2p`` and ``2p+1``. Carrier ``2p + c`` uses addresses
+``256c + s`` for frame symbol ``s``. Word ``s`` holds ``y(2s)`` and ``y(2s+1)``. It is
+written when ``y(2s+1)`` leaves the filter, that is after input sample ``2s + 9``, for
+``4 <= s <= 250``. Words 0 to 3 and 251 to 255 of each region are never written, so a
+stream never writes outside its own 256 words.
+
+Word format:
+
+=========  =====================================================
+bits       content
+=========  =====================================================
+[9:0]      I of y(2s)
+[19:10]    Q of y(2s)
+[29:20]    I of y(2s+1)
+[39:30]    Q of y(2s+1)
+[45:40]    Hamming check bits c1, c2, c4, c8, c16, c32 (bit 40 is c1)
+[46]       overall parity
+[63:47]    written as zero, ignored on read
+=========  =====================================================
+
+SEC-DED code. The 40 data bits ``D[39:0]`` take the Hamming positions 1 to 46 that are
+not powers of two, in increasing order (``D[0]`` at position 3, ``D[1]`` at 5, ``D[2]`` at
+6, ``D[3]`` at 7, ``D[4]`` at 9 and so on up to ``D[39]`` at 46). Check bit ``c(2^j)`` is
+the XOR of the data bits whose position has bit ``j`` set. The overall parity bit makes
+the XOR of bits [46:0] zero. On a read, the syndrome ``S`` is the XOR of the stored and
+recomputed check bits, and ``P`` is the XOR of bits [46:0].
+
+==========  =======  =============================================================
+S           P        outcome
+==========  =======  =============================================================
+0           0        clean
+0           1        bit 46 flipped, data good, corrected event
+1 to 46     1        bit at position S flipped; a data bit is corrected, corrected event
+47 to 63    1        uncorrectable event
+nonzero     0        uncorrectable event (two bits flipped)
+==========  =======  =============================================================
+
+Each ``slot_port`` owns its macro. A write from the slot writer always wins the port.
+A read that meets a write in the same cycle is not performed, and the reader stalls for
+that cycle. Reads return data in the cycle after the address, captured in flops placed at
+the macro's pins with no logic before them. Decoding takes the following cycle. Each
+decoded read reports an event to the error-record bank when it is not clean.
+
+Framing and the drain trigger
+-----------------------------
+
+The filter keeps, for each stream, a sample count and a ``synced`` flag. The slot writer
+``slot_wr`` keeps two more flags for each stream, ``delivered`` and ``late``.
+
+* After a core reset every stream is not synced. Its samples are accepted and dropped, and
+  its first ``s_axis_tlast`` makes it synced. The next sample is sample 0 of its first
+  frame.
+* A synced stream counts its samples. The count saturates at 511. Samples beyond 509 are
+  not written.
+* A ``s_axis_tlast`` ends the stream's frame. If the stream is ``late`` (see below), it
+  only clears ``late`` and restarts the count, and the frame is not counted as delivered.
+  Otherwise it sets ``delivered``, and the frame's count is good only when it is exactly
+  510. The count restarts at 0.
+
+The drain of the current frame starts when any of these holds:
+
+* all 12 streams have ``delivered``;
+* 4,096 cycles have passed since the eighth stream set ``delivered`` (short time-out);
+* 16,384 cycles have passed since the first stream set ``delivered`` (long time-out).
+
+The drain also waits until the filter and the writer are idle and the correlator is idle.
+At the drain's start every stream without ``delivered`` is marked ``late``, all
+``delivered`` flags clear, and the frame number advances. A carrier is erased by framing
+when either of its streams was not delivered, or delivered a count other than 510. An
+erased carrier produces one output beat and is logged with error code ``FRAMING``.
+
+At the real input rate the twelve ``s_axis_tlast`` beats of a frame arrive within one
+round of 3,194 cycles. An early ``s_axis_tlast`` (508 samples) erases only its own carrier,
+because the short time-out runs from the eighth ``s_axis_tlast`` and not the first. A
+missing ``s_axis_tlast`` lets the short time-out start the drain 4,096 cycles after the
+eighth stream. A late one (512 samples) finds its stream marked ``late``, so it closes the
+old frame and does not count for the next one. The long time-out covers the case in which
+fewer than eight streams deliver.
+
+Overrun. A carrier's burst is pending from the drain's start until its drain ends (its
+last beat has been accepted). A buffer write into a carrier's region erases that carrier's
+burst of the current frame when the carrier is pending, or when the writing stream has
+already delivered its ``s_axis_tlast`` for the frame (it is writing its next frame before
+the drain has started). The writer logs this once per burst with error code ``OVERRUN``,
+and the new frame's data is written normally. The first write of a frame happens at sample
+17, about 54,000 cycles after the frame starts at the real rate. The slice therefore
+tolerates output back-pressure that holds the drain for up to 50,000 cycles without loss.
+Longer back-pressure erases the overtaken bursts and never lets them leave unflagged.
+
+Input spacing for a compressed testbench. The slice works for any spacing allowed by
+``s_axis_tready``. A testbench that compresses a frame must leave the next frame's sample
+17 of every stream later than the end of the drain (about 2,000 cycles after the frame's
+last ``s_axis_tlast``) if it expects no overrun, and must keep the samples of one frame
+interleaved so that the twelve ``s_axis_tlast`` beats fall within 4,096 cycles of the
+eighth.
+
+Training correlator
+-------------------
+
+The correlator ``corr`` finds each carrier's timing offset, frequency offset and the
+carrier phase of each branch from the midamble. It runs once per carrier and frame, as
+soon as both streams of that carrier have written word 137 (that is, after their input
+sample 283) and no drain is active. Carriers are served in increasing order among those
+ready. If a drain is still active (long back-pressure) when a carrier becomes ready, the
+correlator skips that carrier for this frame. A carrier without a correlator result from
+its own frame is erased at the drain with error code ``NO_TIMING``. The correlator is
+clocked through its own clock gate, and it reads the buffers through the same read path as
+the engine, which has its own gate enabled while either of them runs.
+
+Midamble. The burst carries the 22-bit training sequence
+``1101000011101001110100`` on burst symbols 110 to 120. The dibit of a symbol sets its
+phase change: ``00`` is +pi/4, ``01`` is +3pi/4, ``10`` is -pi/4 and ``11`` is -3pi/4.
+Relative to symbol 110 the midamble's phases are ``q_m * pi/4`` with
+
+========  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+m         0    1    2    3    4    5    6    7    8    9    10
+========  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+q_m       0    3    4    5    2    1    0    3    0    3    4
+========  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+
+Timing search. For each timing offset ``t`` from -8 to +8 half symbols and each branch
+``b``, the correlator sums the raw buffer samples ``x_b[n_m]``, ``n_m = 246 + 2m + t``,
+rotated by ``-q_m * pi/4``. Rotations by multiples of pi/2 are exact. Rotations of odd
+``q_m`` multiply by ``(1 - j)``, ``(-1 - j)``, ``(-1 + j)`` or ``(1 + j)`` (``q_m`` = 1,
+3, 5, 7) and are summed apart as ``A_odd``, then scaled by ``K = 181/256``:
+
+.. code-block:: none
+
+   C_b(t) = A_even + ((A_odd * 181 + 128) >> 8)      (I and Q separately)
+   M(t)   = sum over b of C_bI(t)^2 + C_bQ(t)^2
+
+The chosen offset ``t*`` is the first ``t`` (from -8 upward) with the largest ``M``.
+
+Frequency. At ``t*`` the correlator forms ``C1_b`` over ``m`` = 0 to 4 and ``C2_b`` over
+``m`` = 6 to 10 in the same way, and ``P = sum over b of C2_b * conj(C1_b)``. The
+frequency word is
+
+.. code-block:: none
+
+   a      = angle(P) as a signed 16-bit value (65536 units per turn)
+   omega  = (a * 2731 + 16384) >> 15          (rotation per half symbol, a / 12)
+
+Phase. For each branch, ``theta0_b = (-angle(C_b(t*))) mod 65536``.
+
+Angles are computed by CORDIC in vectoring mode on integers. The input ``(X, Y)`` is first
+shifted right arithmetically by ``s = max(0, L - 18)`` bits, where ``L`` is the bit
+length of ``max(|X|, |Y|)``. If ``X < 0`` both are negated and ``z`` starts at 32768,
+otherwise at 0. Then for ``i`` = 0 to 13, with ``a_i`` from the table below, if
+``Y >= 0``: ``X, Y = X + (Y >> i), Y - (X >> i)`` and ``z += a_i``; else
+``X, Y = X - (Y >> i), Y + (X >> i)`` and ``z -= a_i``. The angle is ``z mod 65536``.
+
+====  ====  ====  ====  ===  ===  ===  ==  ==  ==  ==  ==  ==  ==
+a_0   a_1   a_2   a_3   a_4  a_5  a_6  a_7 a_8 a_9 a10 a11 a12 a13
+====  ====  ====  ====  ===  ===  ===  ==  ==  ==  ==  ==  ==  ==
+8192  4836  2555  1297  651  326  163  81  41  20  10  5   3   1
+====  ====  ====  ====  ===  ===  ===  ==  ==  ==  ==  ==  ==  ==
+
+The correlator writes ``t*``, ``omega``, ``theta0_0`` and ``theta0_1`` to word 0 of the
+carrier's block in the state memory and sets the carrier's ``timing_valid`` flag for the
+frame. Only the correlator writes that word. An uncorrectable word read by the correlator
+erases the carrier's burst at the drain and is logged as a deferred error (UED).
+
+Equalizer engine
+----------------
+
+The engine ``eq`` processes one symbol per cycle. For each carrier it loads the stored
+state, runs a backward pass and a forward pass, and writes the taps back.
+
+Derotation. Each sample of branch ``b`` is rotated by the angle
+
+.. code-block:: none
+
+   theta_b(n) = (theta0_b - (n - n_ref) * (4096 + omega)) mod 65536,   n_ref = 256 + t*
+
+which removes the pi/4 advance per symbol, the frequency offset and the branch's carrier
+phase. Burst symbol 115 (the midamble's centre) lies at ``n_ref``. The rotation uses a
+64-entry table with index ``i = ((theta + 512) >> 10) mod 64``,
+``cos_i = floor(511 cos(2 pi i / 64) + 0.5)`` and ``sin_i`` likewise:
+
+.. code-block:: none
+
+   r_I = sat10((x_I * cos_i - x_Q * sin_i + 256) >> 9)
+   r_Q = sat10((x_I * sin_i + x_Q * cos_i + 256) >> 9)
+
+After derotation every symbol of the burst lies near one of the four points
+``(+-1 +- j)``, so a decision is two sign bits.
+
+Sample positions. Burst symbol ``k`` is centred on sample ``n_k = 26 + 2k + t*``. Tap
+``j`` (0 to ``FF_TAPS - 1``) of branch ``b`` multiplies ``r_b[n_k + j - 1]`` in the
+forward pass and ``r_b[n_k - j + 1]`` in the backward pass, so the backward pass uses the
+feedforward taps in reversed order. The engine reads one word of each branch buffer per
+cycle and keeps the two previous words, so that a window of up to four samples that starts
+on either sample of a word is available in either direction. For symbol ``k`` the window
+words are ``n_k / 2 - 1``, ``n_k / 2`` and ``n_k / 2 + 1``, whatever ``FF_TAPS`` is. A
+pass reads exactly the window words of its symbols, so the forward pass reads words
+``n_110 / 2 - 1`` to ``n_230 / 2 + 1`` and the backward pass words ``n_120 / 2 + 1`` down
+to ``n_0 / 2 - 1``.
+
+Feedforward sum. Feedforward taps ``w`` are 16-bit complex values with 8192 = 1.0.
+
+.. code-block:: none
+
+   f(k) = sat12((sum over b, j of w_bj * r_b[.] + 4096) >> 13)     (complex, I and Q)
+
+Decision loop. Feedback taps ``b1`` and ``b2`` are 12-bit complex values in the units of
+``f``. A decision ``d`` is ``(+-1, +-1)``, and ``d(k-1)``, ``d(k-2)`` are the decisions of
+the previous two symbols in processing order. With ``b * d = (bI dI - bQ dQ, bI dQ + bQ dI)``:
+
+.. code-block:: none
+
+   y(k)    = sat12(f(k) + b2 * d(k-2) + b1 * d(k-1))
+   d(k)    = (y_I(k) >= 0 ? +1 : -1,  y_Q(k) >= 0 ? +1 : -1)
+   e(k)    = 256 * d(k) - y(k)
+   s(k)    = (e_I(k) >= 0 ? +1 : -1,  e_Q(k) >= 0 ? +1 : -1)
+
+For the first symbol of a pass both feedback terms are zero, and for the second the
+``b2`` term is zero. During training ``d(k)`` is the known midamble decision instead of the
+slicer's, and ``e`` and ``s`` use it.
+
+In hardware the four values of ``y`` for the four possible ``d(k-1)`` are formed one cycle
+ahead, together with the sign bits of ``y`` and of ``e`` for each. The decision flops then
+select among them with a 4:1 multiplexer driven by their own previous value. This is the
+decision loop: one cycle, with no timing exception.
+
+LMS ring. Sign-error LMS updates every tap after each symbol:
+
+.. code-block:: none
+
+   w_bj += (u + 2^(m-1)) >> m,    u = s * conj(r_b[.]) = (sI rI + sQ rQ,  sQ rI - sI rQ)
+   b_i  += g * v,                  v = s * conj(d(k-i))  = (sI dI + sQ dQ,  sQ dI - sI dQ)
+
+with ``m`` = 2 and ``g`` = 4 during training, and ``m`` = 5 and ``g`` = 1 when
+decision-directed. Every tap saturates at its width. A feedback tap whose decision term was
+zero for that symbol is not updated.
+
+The products, the adder tree with the ``b2`` term and the candidate sums, the select and
+slice, and the tap update form four pipeline stages in a ring. The update from ``e(k)``
+is therefore first used by the products of symbol ``k + 4`` (D = 4): symbols ``k + 1`` to
+``k + 3`` still use the taps without it. The model applies each update exactly that way.
+At the start of a pass no update is pending, because the engine lets the ring empty at the
+end of the previous pass.
+
+Sequence for one carrier. ``d`` are the known midamble decisions, derived from
+``(q_m - m + 5) mod 8``: 1 is ``(+1, +1)``, 3 is ``(-1, +1)``, 5 is ``(-1, -1)`` and 7 is
+``(+1, -1)``.
+
+========  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+m         0    1    2    3    4    5    6    7    8    9    10
+========  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+code      5    7    7    7    3    1    7    1    5    7    7
+========  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+
+1. Load the correlator word and the taps. A carrier whose taps are not valid (after a
+   reset) starts with ``w_b1 = (4096, 0)`` for both branches, all other feedforward taps
+   zero and all feedback taps zero.
+2. Backward pass: training on symbols 120 down to 110, then decision-directed on 109 down
+   to 0, with the backward feedback taps.
+3. Forward pass: training on symbols 110 up to 120, then decision-directed on 121 up to
+   230, with the forward feedback taps. The feedforward taps continue from where the
+   backward pass left them.
+4. Write back the feedforward taps and both feedback sets, unless the burst was erased, in
+   which case the stored state is left as it was.
+
+State memory. ``u_state_ram`` (64 x 64) holds eight words for each carrier ``c`` at
+``8c`` to ``8c + 7``. Taps are stored as I in the low half and Q in the high half.
+
+======  ===============================================================================
+word    content
+======  ===============================================================================
+0       ``theta0_0`` [15:0], ``theta0_1`` [31:16], ``omega`` [47:32], ``t*`` [52:48]
+1-4     feedforward taps, tap ``b * FF_TAPS + j`` in word ``1 + index / 2``, bits [31:0]
+        for an even index and [63:32] for an odd one
+5       forward ``b1`` [23:0], ``b2`` [47:24]
+6       backward ``b1`` [23:0], ``b2`` [47:24]
+7       not used
+======  ===============================================================================
+
+The memory is not cleared. A reset clears the ``taps_valid`` and ``timing_valid`` flags,
+which are kept in flops. A carrier with ``taps_valid`` clear trains from the start taps.
+
+Stalls. A buffer write that takes a read port that the engine needs, or a full output skid
+buffer, stalls the engine as a whole for that cycle. Every stage holds, both loops
+included.
+
+Erasure. A carrier erased before its drain (framing, overrun, no timing) is not processed
+and produces one beat. An uncorrectable word read during the passes, or an overrun write
+into the carrier's region while it drains, erases the burst: all its beats still leave,
+and the erased flag is set on its last beat. Every uncorrectable word read by the engine
+is logged as a critical error (UEC). A deferred record of the same word is raised to
+UEC (see Error records).
+
+Drain cycle count. The numbers below are those of the RTL's pipeline and are checked by
+the testbench's sustained run.
+
+==================================  ===================================================
+step                                 cycles for one carrier, ``FF_TAPS`` = 3
+==================================  ===================================================
+state load (6 words, 2 of latency)   8
+backward pass                        2 + 5 + 121 + 4 = 132
+forward pass                         132
+write-back (5 words)                 5
+carrier total                        277
+==================================  ===================================================
+
+Each pass takes two cycles to fill the window, five for address, read, capture, decode and
+derotation, one per symbol, and four to empty the ring. Six carriers take 1,662 cycles.
+The drain starts at most 20 cycles after the last ``s_axis_tlast`` handshake (filter and
+writer latency), and the last soft bit leaves at most 3 cycles after the ring empties,
+so the slot drain figure is at most 1,685 cycles without back-pressure, against the
+2,000-cycle window. Throughput does not depend on ``FF_TAPS`` except through the load and
+write-back lengths (one word each per tap pair).
+
+Soft demapper
+-------------
+
+The demapper ``demap`` detects each symbol differentially from two consecutive values of
+``y`` (the slicer input):
+
+.. code-block:: none
+
+   p  = y(k) * conj(y(k-1))
+   p' = p * (1 + j)
+   soft_a = sat8((p'_Q + 1024) >> 11)        m_axis_tdata[7:0]
+   soft_b = sat8((p'_I + 1024) >> 11)        m_axis_tdata[15:8]
+
+A positive soft bit means a 0 bit. ``soft_a`` is the first bit of the dibit. In the forward
+pass the value for symbol ``k`` (121 to 230) leaves when ``y(k)`` is formed, with
+``y(120)`` from the forward training. In the backward pass it leaves when ``y(k-1)`` is
+formed, for ``k`` = 110 down to 1, with ``y(110)`` from the backward training. Each
+carrier thus produces 220 beats: symbols 110 down to 1, then 121 up to 230. Symbol 0 holds
+tail bits and is not produced.
+
+Each beat carries ``m_axis_tuser = {erased, carrier[2:0], symbol[7:0]}`` and
+``m_axis_tlast`` on the carrier's last beat (symbol 230). A carrier erased before its drain
+produces the single beat ``{1, c, 0}`` with ``m_axis_tdata`` zero and ``m_axis_tlast``
+set. The erased bit of a processed burst is valid on its last beat, and is zero on the
+beats before it. A two-entry skid buffer decouples ``m_axis_tready`` from the engine.
+
+Error records
+-------------
+
+Events are logged in a bank of four error records that follows the register layout of
+the RERI error-record bank (ENGAGE-V: A RERI-Compliant RISC-V Module for RAS in Space
+Applications, section II.A, Table I) and its severity classes (same section): corrected
+error (CE), uncorrected error deferred (UED) and uncorrected error critical (UEC).
+
+==================  =====  ==========  ===================================================
+event               class  error code  source
+==================  =====  ==========  ===================================================
+``CORRECTED``       CE     0x01        single-bit error corrected on a buffer read
+``UNCORR_CORR``     UED    0x02        uncorrectable word read by the correlator
+``UNCORR_ENGINE``   UEC    0x03        uncorrectable word read by the engine
+``FRAMING``         UED    0x10        carrier erased for its sample count
+``OVERRUN``         UED    0x11        write into a pending burst
+``NO_TIMING``       UED    0x12        no correlator result in the frame
+==================  =====  ==========  ===================================================
+
+An event that names a buffer word (the first three) carries its buffer and address. The
+others carry the carrier. An event is merged into a valid record with the same buffer and
+address (or the same carrier and code, for the last three). The merge raises the record's
+class to the higher one and takes the new code if the class rose, in the way that the
+RISC-V RAS interface escalates a deferred error whose data is consumed (Design of a
+RISC-V RAS HW-SW Error Logging Interface, section Developed RAS Peripheral). A merged CE
+adds one to the record's corrected-error count, which saturates at 65,535. Otherwise the
+event takes the lowest free record. When all four records are valid, it replaces the
+lowest-index record of the lowest class below its own, and the new record shows
+``MO`` (an earlier record was lost). If no record has a lower class, the event is dropped
+and the lost-event counter counts it. This is the hierarchy UEC > UED > CE of the same
+section.
+
+Events have three sources: the buffer reads (up to two in a cycle, one for each branch),
+the writer (``OVERRUN``) and the engine's sequencer, which logs ``FRAMING`` or, failing
+that, ``NO_TIMING`` when it reaches an erased carrier. They can all arrive in one cycle.
+They enter a four-entry queue in the order: lower buffer index first, then the writer,
+then the sequencer, and the bank takes one a cycle. A full queue drops an event and counts
+it as lost.
+
+The interrupt ``irq`` is high while any valid record has a class whose signalling is
+enabled in its control register. By reset UED and UEC signal and CE does not.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` (8.695 ns) drives everything but the APB bridge's bus side, which runs on ``pclk``
+(20 ns), asynchronous to ``clk``. Each reset is asserted asynchronously and released
+through a two-flop ``rst_sync`` in its own domain.
+
+APB crossing. The bridge holds address, data and direction stable and raises a level
+request. Two ``sync2`` flops bring it into ``clk``. The core acts once on a rising request
+edge and raises a level acknowledge, which returns through two ``sync2`` flops. The bridge
+then completes the transfer (``pready``) and drops the request, and the core drops the
+acknowledge when it sees the request low. A request is raised only while the acknowledge
+is low. One access takes about 3 ``pclk`` and 5 ``clk`` cycles. Each domain's handshake
+flops are cleared asynchronously by that domain's own reset only. The other domain's reset
+arrives as a synchronized level (``sync2``) that clears them synchronously and holds them
+clear until it is released. After its reset the core waits for the request to be seen low
+before it acts on a rising edge.
+
+Reset of the core alone (``rst_n``). The core's registers, records, flags and pipelines
+clear and ``s_axis_tready`` is low. No soft bit leaves (``m_axis_tvalid`` is low). The
+macros keep their contents, but the state memory's ``taps_valid`` flags clear, and every
+stream must see ``s_axis_tlast`` again before its samples count. The APB bridge answers an
+access at once with ``pslverr`` while the synchronized core-reset level is high. A
+transfer in flight when ``rst_n`` asserts ends with ``pslverr`` and has no effect after
+the release.
+
+Reset of the APB side alone (``presetn``). The bridge clears, ``pready`` is low and
+``pslverr`` low. The core keeps processing samples and producing soft bits, and it keeps
+its registers and records. A core-side access in progress completes its register effect
+if the request had already been seen rising, and its acknowledge is dropped. After the
+release the bridge starts with the request low, so no access repeats.
+
+Test. ``test_mode`` makes both ``rst_sync`` pass their reset input directly and holds the
+macros disabled. ``scan_en`` enables every clock gate (their test enable) and selects the
+scan path. Full scan covers every flop in eight chains: chains 0 to 6 on ``clk`` and chain
+7 on ``pclk``. No chain ends on a synchronizer's first stage. Until the chains are
+stitched, ``scan_out`` is tied low.
+
+Clock gates are ``clk_gate`` instances (``sg13g2_slgcp_1``), one level deep, each enabled
+by its unit's activity: the correlator, the buffer read path (correlator or drain), the
+engine and the demapper. No register sits behind two gates.
+
+Units
+-----
+
+=============  =============================================================  ==========
+unit           function                                                       estimate
+=============  =============================================================  ==========
+``mf``         matched filter, history in ``u_mf_ram``                        2,000
+``slot_wr``    packing, SEC-DED encoding, write requests, sample counts,     1,000
+               framing, drain trigger, pending and overrun flags
+``slot_port``  six instances ``u_slot_buf[0..5]``: macro wrapper, write-      3,000
+               over-read arbitration, read capture, SEC-DED decode, events
+``corr``       training correlator and CORDIC                                 2,500
+``eq``         equalizer engine, sequencer, state memory access              19,000
+``demap``      differential soft demapper and skid buffer                     2,000
+``regs``       register file, error-record bank ``err_bank``, ``apb_bridge``  2,500
+=============  =============================================================  ==========
+
+Internal connections between the units are listed in the RTL. Each macro sits in its
+wrapper (``sram_512x64``, ``sram_256x48``, ``sram_64x64``), which ties ``A_DLY`` to 1, the
+BIST inputs inactive, and the enables low in test mode.
+
+Floorplan
+---------
+
+The outline is a rectangle whose width is 1.6 times its height. It is sized so that the
+standard cells and the macros fill 53% of the core at the floorplan, with 30 um from the die
+edge to the core. The macros cover 1,021,959 um2 (six 784.48 x 191.34 um, one 596.48 x
+118.78 um and one 784.48 x 64.36 um). With about 0.55 mm2 of cells the die is about
+2,240 x 1,400 um. The outline is fixed at RTL freeze from the measured cell area.
+
+.. code-block:: none
+
+    north +-------------------+-----------+-------------------+
+          | buf0 (p0,b0) R0   |           | buf2 (p1,b0) R0   |
+          |  channel 0        |  engine   |  channel 1        |
+          | buf1 (p0,b1) MX   |           | buf3 (p1,b1) MX   |
+    west  +-------------------+           +-------------------+ east
+    s_axis| mf_ram, mf,       |  loop     | demap, skid       | m_axis, irq
+          | slot_wr, corr     |           +-------------------+
+          +---------+---------+-----------+ buf4 (p2,b0) R0   |
+          | regs    | state_ram MX        |  channel 2        |
+          | clk *   |                     | buf5 (p2,b1) MX   |
+    south +---------+---------------------+-------------------+
+            clk, rst_n, scan, APB
+
+The two buffers of a pair face each other across a pin channel of about 70 um, so that both
+branches' capture flops and decoders sit together. Macros stand flush with the core edges,
+with halos of 40 um elsewhere. The state memory faces the engine and the filter memory sits
+by the west pins. ``clk`` enters within 20 um of the southwest corner, and a balanced
+trunk takes it to the die centre, where the tree starts. The core clock's insertion delay
+must stay within 2.7 ns and its skew within 0.6 ns.
+
+The power grid has Metal1 rails, Metal5 straps (horizontal) across the macros' Metal4
+supply pins, and TopMetal1 straps (vertical) that carry the block's supply pins. Signals
+use Metal1 to Metal5. TopMetal2 belongs to the chip. Static IR drop must stay within 3% per
+rail.
+
+Timing budgets
+--------------
+
+Port delays count from the mean clock arrival at the registers.
+
+====================================  ===========  ====================================
+path                                   outside      inside
+====================================  ===========  ====================================
+``s_axis_*`` inputs                    3.5 ns       4.93 ns to the first flop
+``s_axis_tready``                      3.5 ns       4.93 ns from clock to pin
+``m_axis_*`` outputs                   4.8 ns       3.63 ns from clock to pin
+``m_axis_tready``                      4.8 ns       3.63 ns to the first flop
+``irq``                                4.3 ns       4.13 ns
+APB inputs and outputs                 9.0 ns       10.4 ns of 20 ns
+====================================  ===========  ====================================
+
+The inside figures are the period less the outside delay and the setup uncertainty (3% of
+the period, 0.261 ns on ``clk``). Hold uses 50 ps and every path carries 5% OCV. A 512 x 64
+read leaves about 1.2 ns of the period after the macro's clock-to-output (6.42 to 6.60 ns at
+the slow corner), the derate and the capture flop's setup, so each used output bit goes
+straight into a flop at its pin.
+
+Verification
+------------
+
+The model in ``model/`` implements every rule above and is the reference for the
+testbench's expected outputs. The testbench is written from this specification and
+``interface``, separately from the RTL. Its runs are listed in ``tb/README.rst``.
