@@ -40,6 +40,11 @@ and ``s_axis_tuser[2:0]`` the carrier ``c`` (0 to 5). The stream number is
 ``2c + b``. Beats with carrier 6 or 7 are accepted and dropped. The other bits of
 ``s_axis_tdata`` are ignored.
 
+The channelizer's gain control should deliver a symbol amplitude (after its own pulse
+shaping) of about 870 LSB, which puts the filtered symbol points near the decision
+amplitude of 256. The engine adapts its gain over a range of about 300 to 1,500 LSB. Below
+300 LSB the error signs follow the decisions and the taps wander.
+
 The filter ``mf`` is a 17-tap root-raised-cosine filter (roll-off 0.35) at two samples per
 symbol with symmetric integer taps:
 
@@ -105,6 +110,8 @@ the XOR of the data bits whose position has bit ``j`` set. The overall parity bi
 the XOR of bits [46:0] zero. On a read, the syndrome ``S`` is the XOR of the stored and
 recomputed check bits, and ``P`` is the XOR of bits [46:0].
 
+An uncorrectable word passes its stored data bits on unchanged.
+
 ==========  =======  =============================================================
 S           P        outcome
 ==========  =======  =============================================================
@@ -144,8 +151,10 @@ The drain of the current frame starts when any of these holds:
 * 16,384 cycles have passed since the first stream set ``delivered`` (long time-out).
 
 The drain also waits until the filter and the writer are idle and the correlator is idle.
-At the drain's start every stream without ``delivered`` is marked ``late``, all
-``delivered`` flags clear, and the frame number advances. A carrier is erased by framing
+At the drain's start every synced stream that has neither ``delivered`` nor closed a
+``late`` frame since the previous drain is marked ``late``. All ``delivered`` flags clear
+and the frame number advances. A stream that closed a late frame is not marked again,
+because its samples already belong to the next frame. A carrier is erased by framing
 when either of its streams was not delivered, or delivered a count other than 510. An
 erased carrier produces one output beat and is logged with error code ``FRAMING``.
 
@@ -237,8 +246,15 @@ a_0   a_1   a_2   a_3   a_4  a_5  a_6  a_7 a_8 a_9 a10 a11 a12 a13
 
 The correlator writes ``t*``, ``omega``, ``theta0_0`` and ``theta0_1`` to word 0 of the
 carrier's block in the state memory and sets the carrier's ``timing_valid`` flag for the
-frame. Only the correlator writes that word. An uncorrectable word read by the correlator
-erases the carrier's burst at the drain and is logged as a deferred error (UED).
+frame. Only the correlator writes that word. An uncorrectable word read by the correlator is
+logged as a deferred error (UED). The correlator still writes its result and the carrier is
+still processed, but its burst leaves with the erased flag set on its last beat.
+
+The angle of the CORDIC is within 4 units (0.02 degrees) of the exact one for inputs of 18
+bits, well below the derotation table's step of 1,024 units. The frequency estimate from one
+midamble scatters by about 60 units at 15 dB signal-to-noise ratio, which the
+decision-directed LMS follows only in part. The soft bits are detected differentially, so the
+residual rotation costs them little (see the model's figures in ``runs/``).
 
 Equalizer engine
 ----------------
@@ -311,7 +327,7 @@ LMS ring. Sign-error LMS updates every tap after each symbol:
 
 with ``m`` = 2 and ``g`` = 4 during training, and ``m`` = 5 and ``g`` = 1 when
 decision-directed. Every tap saturates at its width. A feedback tap whose decision term was
-zero for that symbol is not updated.
+zero for that symbol is not updated. D = 4 below holds for the feedback taps as well.
 
 The products, the adder tree with the ``b2`` term and the candidate sums, the select and
 slice, and the tap update form four pipeline stages in a ring. The update from ``e(k)``
@@ -435,10 +451,14 @@ event               class  error code  source
 ``NO_TIMING``       UED    0x12        no correlator result in the frame
 ==================  =====  ==========  ===================================================
 
-An event that names a buffer word (the first three) carries its buffer and address. The
-others carry the carrier. An event is merged into a valid record with the same buffer and
-address (or the same carrier and code, for the last three). The merge raises the record's
-class to the higher one and takes the new code if the class rose, in the way that the
+An event that names a buffer word (the first three) carries its buffer, address,
+reader and syndrome, and reports carrier 0. The others carry the carrier and report buffer
+and address 0. A record shows only its current class bit, and a new CE record starts with a
+count of 1. An event is merged into a valid record with the same buffer and
+address (or the same carrier and code, for the last three). A word event merges only into a
+record of a word event. The merge raises the record's class to the higher one and takes the
+new code if the class rose, and leaves reader, syndrome, frame and timestamp as the first
+event set them, in the way that the
 RISC-V RAS interface escalates a deferred error whose data is consumed (Design of a
 RISC-V RAS HW-SW Error Logging Interface, section Developed RAS Peripheral). A merged CE
 adds one to the record's corrected-error count, which saturates at 65,535. Otherwise the
@@ -452,7 +472,8 @@ Events have three sources: the buffer reads (up to two in a cycle, one for each 
 the writer (``OVERRUN``) and the engine's sequencer, which logs ``FRAMING`` or, failing
 that, ``NO_TIMING`` when it reaches an erased carrier. They can all arrive in one cycle.
 They enter a four-entry queue in the order: lower buffer index first, then the writer,
-then the sequencer, and the bank takes one a cycle. A full queue drops an event and counts
+then the sequencer. In each cycle the bank first takes the oldest entry, then that cycle's
+arrivals enter while there is room. A full queue drops an event and counts
 it as lost.
 
 The interrupt ``irq`` is high while any valid record has a class whose signalling is

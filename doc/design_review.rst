@@ -1,0 +1,122 @@
+Design review
+=============
+
+The plan was checked against the requirements by working concrete cases through it. Each
+finding below shows a failing case, the change made to the plan, and the test or run that
+covers it. R1 to R9 come from the first review of the architecture and S1 to S5 from a
+second reading of the plan. Run names refer to the testbench runs listed in
+``tb/README.rst`` and to the project's own scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 28 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Products, tree, candidates, loop and update in five stages make the first use of
+       the update from ``e(k)`` fall on symbol ``k + 5``, one more than allowed.
+     - high
+     - The ring is fixed at four stages, so D = 4 in RTL and model. Only stages ahead of
+       the products or after the slicer may be split. Tap registers and update adders are
+       placed with the loop.
+     - Assertion in ``eq``; bit-exact runs ``workload`` and the ``FF_TAPS`` runs across a
+       channel step; the loop report on every placement.
+   * - R2
+     - At ``FF_TAPS`` = 4 a window that starts on the second sample of a word needs three
+       words, and the engine kept two.
+     - high
+     - The engine keeps the two previous words of each branch.
+     - ``limits`` and the ``FF_TAPS`` 2, 3 and 4 runs at even and odd timing in both
+       passes.
+   * - R3
+     - With toggle handshakes a reset of one domain makes the core repeat the last write
+       or answer a later read with old data.
+     - high
+     - Four-phase level handshake, the other domain's reset as a synchronized level,
+       ``pslverr`` while the core is in reset, no effect of a transfer cut by a reset.
+     - ``reset_core``, ``reset_apb`` and the bridge's unit test; the crossing check.
+   * - R4
+     - Long output back-pressure lets the next frame overwrite words of a burst that has
+       not left, with valid ECC and no flag.
+     - high
+     - A write into a pending burst erases it and is logged (``OVERRUN``). The tolerated
+       back-pressure is stated.
+     - ``backpressure`` with holds of 2,000 and 10,000 cycles and longer.
+   * - R5
+     - A reset in mid-frame or a missing ``s_axis_tlast`` starts a drain with words out
+       of place, and after power-up the memories hold random data.
+     - high
+     - Per-stream counts that never leave their region, samples dropped until the first
+       ``s_axis_tlast`` after a reset, erasure of a carrier without exactly 510 samples,
+       drain time-outs, taps marked invalid at reset.
+     - ``framing`` (508, 512, missing ``s_axis_tlast``, first frame after reset with
+       random memories) and ``reset_core``.
+   * - R6
+     - With the burst at air-slot symbols 17 to 247 and +4 timing, the last symbols and
+       their window need samples after the end of the slot.
+     - medium
+     - The frame starts 4 symbols after the air slot, leaving 11 symbols after the burst.
+     - ``limits``: +4 symbols timing across two frames with different tail data.
+   * - R7
+     - The correlator read through the engine's read path while the engine's clock gate
+       was off.
+     - medium
+     - The read path has its own clock gate, enabled for the correlator and the drain.
+     - Every bench run on RTL and netlist with the cell's real gating behaviour.
+   * - R8
+     - The drain budget left out the state-memory traffic.
+     - medium
+     - The specification counts every cycle of load, passes and write-back.
+     - ``workload`` prints the drain figure, held against the specification's count.
+   * - R9
+     - Two nested clock gates on a 3.3 mm path could bring the insertion delay to its
+       2.7 ns limit (not shown to fail).
+     - medium
+     - Clock gates are one level deep.
+     - The insertion delay and skew script on the first clock-tree run.
+   * - S1
+     - Stored taps fit the previous burst's carrier phase. A burst 180 degrees away
+       starts training with inverted outputs, and no step size recovers every phase
+       within the midamble.
+     - high
+     - The correlator measures each branch's carrier phase at the chosen timing, and the
+       derotation is preset from it, so stored taps stay phase-free.
+     - ``workload`` with carrier phases that jump by 180 degrees between frames, checked
+       bit exact and by bit error rate.
+   * - S2
+     - One stream that stops at frame symbol 100 kept the correlator from running for
+       every carrier, so healthy carriers used old timing without being erased.
+     - high
+     - The correlator starts each carrier when its own two streams have written the
+       midamble window. A burst without a correlator result from its frame is erased
+       (``NO_TIMING``).
+     - ``framing``: one silent stream, only its carrier erased.
+   * - S3
+     - Each reset cleared handshake flops of the other, running domain asynchronously,
+       which could corrupt a register write or a ``pready`` in flight.
+     - high
+     - Each domain's handshake flops are cleared asynchronously only by their own reset.
+       The other reset arrives synchronized and clears them synchronously. The core acts
+       only after it has seen the request low.
+     - ``reset_core``, ``reset_apb``, the bridge's unit test and the crossing check.
+   * - S4
+     - No single drain time-out fits both an early ``s_axis_tlast`` (the rest follow
+       9,317 cycles later) and a missing one (the next frame writes 6,389 cycles later).
+     - medium
+     - The short time-out runs from the eighth ``s_axis_tlast``, a long one from the
+       first, and a late ``s_axis_tlast`` closes the old frame without counting for the
+       next. Writes start at sample 17, about 54,000 cycles into a frame.
+     - ``framing``: early, late and missing ``s_axis_tlast``, only the faulty carrier
+       erased.
+   * - S5
+     - After a long back-pressure the old drain overwrote the next frame's timing and
+       frequency with its own write-back.
+     - medium
+     - A carrier whose correlation falls due during a drain is skipped and its burst
+       erased (``NO_TIMING``). Only the correlator writes timing and frequency.
+     - ``backpressure`` with a hold long enough that the next frame's correlation is due
+       during the drain.

@@ -1,0 +1,60 @@
+Integration notes
+=================
+
+Weser-RX is one of two receiver slices of the baseband ASIC. It is delivered as a hardened
+block with its abstract (LEF), timing views (Liberty for the slow, typical and fast
+corners), netlist, parasitics (SPEF), constraints (SDC) and GDS, all built by ``make``.
+
+Channelizer
+-----------
+
+The channelizer feeds the slice over ``s_axis`` at two samples per symbol for each of the
+twelve carrier-branch streams, interleaved in any order. It must place ``s_axis_tlast`` on
+sample 509 of the slice's frame, which starts 4 symbols (8 samples) after the air slot
+starts. A burst with a timing offset within plus or minus 4 symbols then lies inside the
+frame with its filter and equalizer windows. All six carriers share slot timing. The slice
+holds ``s_axis_tready`` low for at most 11 cycles after each sample, which the real rate
+(one sample every 266 cycles) never meets.
+
+Within a frame the twelve ``s_axis_tlast`` beats should arrive within 4,096 cycles of the
+eighth one. A stream whose ``s_axis_tlast`` is missing, early or late loses only its own
+carrier's burst for that frame.
+
+Channel decoder
+---------------
+
+Each slot produces, within 2,000 cycles of the frame's last ``s_axis_tlast``, a burst of
+220 soft-bit beats for every carrier in carrier order, or a single erased beat for a
+carrier that could not be processed. The decoder must read the erased flag on a burst's
+last beat before it uses the burst. The slice tolerates back-pressure that holds its output
+for up to 50,000 cycles in a slot. Longer back-pressure erases bursts.
+
+Clocks and resets
+-----------------
+
+``clk`` comes from the chip's clock generator at the block's southwest corner. ``pclk`` is
+asynchronous. Each reset may be asserted at any time, alone or with the other, and is
+released synchronously inside. A reset of the APB side alone does not disturb the soft-bit
+stream. Software must expect ``pslverr`` on any access while the core is in reset.
+
+Interrupt and error records
+---------------------------
+
+``irq`` is a level. Software reads ``valid_summary``, then the records, and clears each by
+writing 1 to bit 0 of its ``status_i``. Corrected errors do not interrupt unless enabled in
+``control_i``.
+
+Power and layout
+----------------
+
+The block's supply pins are TopMetal1 straps. The chip's grid connects to them from
+TopMetal2, which the block leaves free. Signals stay on Metal1 to Metal5. The static IR
+drop limit of 3% per rail is the block's share of the chip's budget, with the chip's grid
+counted up to the TopMetal1 pins.
+
+Scan
+----
+
+Eight scan chains run from ``scan_in[N]`` to ``scan_out[N]``: chains 0 to 6 on ``clk`` and
+chain 7 on ``pclk``. Shift at 25 MHz with ``scan_en`` and ``test_mode`` high. In
+functional mode both must be held low.
