@@ -1,0 +1,78 @@
+TOP := weser_rx
+FLOW := build/flow
+OPENROAD ?= openroad
+
+include tools/tools.mk
+
+# sources
+# the file list comes from design.json, and RTL_FILES on the command line wins for a trial top
+ifneq ($(wildcard design.json),)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_INCLUDES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json")).get("inc") or []))')
+endif
+RTL_FILES ?=
+RTL_INCLUDES ?=
+CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/ports.sdc
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(CONSTRAINTS)
+
+.PHONY: all synth floorplan place picture check-floorplan loop-report clean FORCE
+all: place
+
+# content stamps
+# a stamp is rewritten only when the content of its inputs changes, so a touched file rebuilds nothing
+stamp = @mkdir -p $(@D); { sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new; \
+  if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(FLOW)/synth.stamp: FORCE
+	$(call stamp,$(RTL_FILES) $(SYNTH_SCRIPT) $(CONSTRAINTS),$(TOP) $(RTL_INCLUDES) $(SYNTH_VERSION))
+$(FLOW)/1_setup.stamp: $(FLOW)/synth/$(TOP).v FORCE
+	$(call stamp,$< $(FLOW_COMMON),$(PNR_VERSION))
+$(FLOW)/2_floorplan.stamp: $(FLOW)/1_setup.odb FORCE
+	$(call stamp,$< $(FLOW_COMMON) flow/floorplan.tcl,$(PNR_VERSION))
+$(FLOW)/3_scan.stamp: $(FLOW)/2_floorplan.odb FORCE
+	$(call stamp,$< $(FLOW_COMMON) flow/scan.tcl,$(PNR_VERSION))
+$(FLOW)/4_pdn.stamp: $(FLOW)/3_scan.odb FORCE
+	$(call stamp,$< $(FLOW_COMMON) flow/pdn.tcl,$(PNR_VERSION))
+$(FLOW)/5_place.stamp: $(FLOW)/4_pdn.odb FORCE
+	$(call stamp,$< $(FLOW_COMMON) flow/place.tcl,$(PNR_VERSION))
+
+# synthesis
+synth: $(FLOW)/synth/$(TOP).v
+$(FLOW)/synth/$(TOP).v: $(FLOW)/synth.stamp
+	@test -n "$(RTL_FILES)" || { echo "no RTL: give design.json or RTL_FILES"; exit 1; }
+	$(call synthesize,$(FLOW)/synth,constraints/func.sdc)
+
+# layout stages
+$(FLOW)/1_setup.odb: $(FLOW)/1_setup.stamp
+	$(call route_script,flow/setup.tcl,$(FLOW)/1_setup.log,FLOW_OUT=$(FLOW) NETLIST=$(FLOW)/synth/$(TOP).v)
+$(FLOW)/2_floorplan.odb: $(FLOW)/2_floorplan.stamp
+	$(call route_script,flow/floorplan.tcl,$(FLOW)/2_floorplan.log,FLOW_OUT=$(FLOW) FLOW_FROM=$(FLOW)/1_setup.odb)
+$(FLOW)/3_scan.odb: $(FLOW)/3_scan.stamp
+	$(call route_script,flow/scan.tcl,$(FLOW)/3_scan.log,FLOW_OUT=$(FLOW) FLOW_FROM=$(FLOW)/2_floorplan.odb)
+$(FLOW)/4_pdn.odb: $(FLOW)/4_pdn.stamp
+	$(call route_script,flow/pdn.tcl,$(FLOW)/4_pdn.log,FLOW_OUT=$(FLOW) FLOW_FROM=$(FLOW)/3_scan.odb)
+$(FLOW)/5_place.odb: $(FLOW)/5_place.stamp
+	$(call route_script,flow/place.tcl,$(FLOW)/5_place.log,FLOW_OUT=$(FLOW) FLOW_FROM=$(FLOW)/4_pdn.odb)
+
+floorplan: $(FLOW)/4_pdn.odb
+place: $(FLOW)/5_place.odb
+
+# picture of the placed design
+picture: $(FLOW)/$(TOP).png
+$(FLOW)/$(TOP).png: $(FLOW)/5_place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW)/5_place.def PICTURE_PNG=$@ PICTURE_WIDTH=640 \
+	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(FLOW)/picture.log 2>&1 || { tail -20 $(FLOW)/picture.log; exit 1; }
+
+# checks
+# the floorplan check reads the netlist as it entered placement and the placed design
+check-floorplan: $(FLOW)/5_place.odb
+	@$(call route_check,scripts/check_floorplan.tcl,$(FLOW)/check_floorplan.log,\
+	  FLOW_OUT=$(FLOW) CHECK_FLOORPLAN_DEF=$(FLOW)/3_scan.def CHECK_PLACED_DEF=$(FLOW)/5_place.def)
+
+loop-report: $(FLOW)/5_place.odb
+	@$(call route_check,scripts/loop_report.tcl,$(FLOW)/loop_report.log,FLOW_OUT=$(FLOW) LOOP_DESIGN=$(FLOW)/5_place.odb)
+
+clean:
+	rm -rf $(FLOW)/synth $(FLOW)/reports $(FLOW)/*.stamp $(FLOW)/*.odb $(FLOW)/*.def $(FLOW)/*.log $(FLOW)/*.png
+
+FORCE:

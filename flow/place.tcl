@@ -1,0 +1,232 @@
+source [file join [file dirname [info script]] setup.tcl]
+set block [ord::get_db_block]
+set scan_masters [dict values $scan_twins]
+
+# engine group
+set region [$block findRegion engine]
+set members 0
+foreach inst [$block getInsts] {
+  if {[regexp $engine_cells [$inst getName]]} {
+    $region addInst $inst
+    incr members
+  }
+}
+puts "place: $members loop and ring cells held in the engine region"
+
+# capture flops at the macro pins
+# a flop that takes a macro output straight is held in a strip along that macro's pin edge
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set box [$macro getBBox]
+  set depth [expr {round($capture_depth * $dbu)}]
+  if {[pin_edge $macro] eq "bottom"} {
+    set strip [list [$box xMin] [expr {[$box yMin] - $depth}] [$box xMax] [$box yMin]]
+  } else {
+    set strip [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $depth}]]
+  }
+  set captures {}
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      set flop [$load getInst]
+      if {[[$load getMTerm] getName] eq "D" && [[$flop getMaster] getName] in $scan_masters && [$flop getRegion] eq "NULL"} {
+        lappend captures $flop
+      }
+    }
+  }
+  if {![llength $captures]} continue
+  set region [odb::dbRegion_create $block "capture_[llength [$block getRegions]]"]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}$strip
+  foreach flop $captures {
+    $region addInst $flop
+  }
+  puts "place: [llength $captures] capture flops held along the pins of [$macro getName]"
+}
+
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+# scan chains by place
+# each chain runs out from the scan pins and back in rings, so that it starts and ends near its ports
+proc centre {object} {
+  set box [$object getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+proc ring_order {entries outward} {
+  set keyed {}
+  foreach entry $entries {
+    lassign $entry inst angle distance
+    set ring [expr {int($distance / $::chain_ring)}]
+    lappend keyed [list $inst $ring [expr {$ring % 2 ? -$angle : $angle}]]
+  }
+  set keyed [lsort -real -index 2 $keyed]
+  set keyed [lsort -integer -index 1 [expr {$outward ? "-increasing" : "-decreasing"}] $keyed]
+  lmap entry $keyed { lindex $entry 0 }
+}
+
+# a flop whose data comes from no register of its own clock may be a synchronizer's first stage
+proc first_stage {inst clock_flops} {
+  set cell [sta::db_inst_to_sta $inst]
+  set sources [get_fanin -to [get_pins -of_objects $cell -filter "lib_pin_name == D"] -startpoints_only]
+  if {![llength $sources]} {
+    return 1
+  }
+  foreach source $sources {
+    if {![regexp {^(.*)/CLK$} [get_full_name $source] -> owner] || ![dict exists $clock_flops $owner]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set pins_x 0.0
+set pins_y 0.0
+set pins 0
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_(in|out)\[} [$bterm getName]]} {
+    lassign [centre $bterm] x y
+    set pins_x [expr {$pins_x + $x}]
+    set pins_y [expr {$pins_y + $y}]
+    incr pins
+  }
+}
+set pins_x [expr {$pins_x / $pins}]
+set pins_y [expr {$pins_y / $pins}]
+
+set chain 0
+set stitched 0
+foreach {clock count} $chain_clocks {
+  set clock_flops [dict create]
+  set entries {}
+  foreach cell [all_registers -clock $clock -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[[$inst getMaster] getName] ni $scan_masters} continue
+    dict set clock_flops [get_full_name $cell] 1
+    lassign [centre $inst] x y
+    lappend entries [list $inst [expr {atan2($y - $pins_y, $x - $pins_x)}] [expr {hypot($x - $pins_x, $y - $pins_y)}]]
+  }
+  set entries [lsort -real -index 1 $entries]
+  set total [llength $entries]
+  for {set part 0} {$part < $count} {incr part} {
+    set sector [lrange $entries [expr {$part * $total / $count}] [expr {($part + 1) * $total / $count - 1}]]
+    set middle [expr {[llength $sector] / 2}]
+    set flops [concat [ring_order [lrange $sector 0 $middle-1] 1] [ring_order [lrange $sector $middle end] 0]]
+    set last [expr {[llength $flops] - 1}]
+    while {$last >= 0 && [first_stage [lindex $flops $last] $clock_flops]} {
+      incr last -1
+    }
+    if {$last < 0} {
+      error "place: chain $chain has no flop that may end it"
+    }
+    set flops [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
+
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set net [$scan_in getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+      $scan_in connect $net
+    }
+    foreach inst $flops {
+      [$inst findITerm SCD] connect $net
+      set q [$inst findITerm Q]
+      set net [$q getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[$inst getName]_scan"]
+        $q connect $net
+      }
+    }
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set tied [$scan_out getNet]
+    if {$tied ne "NULL"} {
+      $scan_out disconnect
+      if {[llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] == 1} {
+        set tie [[lindex [$tied getITerms] 0] getInst]
+        odb::dbNet_destroy $tied
+        if {[[$tie getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}} {
+          odb::dbInst_destroy $tie
+        }
+      }
+    }
+    $scan_out connect $net
+    puts "place: chain $chain on $clock, [llength $flops] flops, ends on [[lindex $flops end] getName]"
+    incr stitched [llength $flops]
+    incr chain
+  }
+}
+set flops 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $scan_masters} {
+    incr flops
+  }
+}
+if {$stitched != $flops} {
+  error "place: $stitched of $flops scan flops are on a chain"
+}
+
+# buffer trees and legal places
+# scan_en is held by case analysis in the flow's constraints, so its tree is asked for by name
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+check_placement
+
+# scan enable tree
+# repair may build it of inverter pairs, so every scan enable must see an even number of inverters
+set nets [list [list [[$block findBTerm $scan_enable] getNet] 0]]
+set enables 0
+set inverted 0
+set stages 0
+set widest 0
+while {[llength $nets]} {
+  set nets [lassign $nets entry]
+  lassign $entry net parity
+  set widest [expr {max($widest, [llength [$net getITerms]] - 1)}]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$iterm getMTerm] getName] eq "SCE"} {
+      incr enables
+      incr inverted $parity
+    } elseif {[string match sg13g2_buf_* $master]} {
+      incr stages
+      lappend nets [list [[$inst findITerm X] getNet] $parity]
+    } elseif {[string match sg13g2_inv_* $master]} {
+      incr stages
+      lappend nets [list [[$inst findITerm Y] getNet] [expr {1 - $parity}]]
+    }
+  }
+}
+puts "place: $scan_enable reaches $enables scan enables through $stages buffers and inverters, fanout at most $widest"
+if {$enables < $flops || $inverted} {
+  error "place: $scan_enable reaches $enables of $flops scan flops, $inverted of them inverted"
+}
+
+# constraints and supplies
+global_connect
+with_output_to_variable unconstrained { check_setup -verbose -unconstrained_endpoints -no_clock -loops }
+if {[string trim $unconstrained] ne ""} {
+  puts $unconstrained
+  error "place: the constraints leave endpoints or registers untimed"
+}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      error "place: [$inst getName] has an unconnected supply pin"
+    }
+  }
+}
+
+# placed timing
+estimate_parasitics -placement
+file mkdir $out/reports
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock -digits 3 > $out/reports/place_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 > $out/reports/place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/place_drv.rpt
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_design_area
+
+save_stage 5_place

@@ -1,0 +1,66 @@
+# setup
+set design_top weser_rx
+set kit_refs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set kit_rc $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/config.tcl
+set tech_lef $kit_refs/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit_refs/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set macro_masters {
+  RM_IHPSG13_1P_256x48_c2_bm_bist
+  RM_IHPSG13_1P_512x64_c2_bm_bist
+  RM_IHPSG13_1P_64x64_c2_bm_bist
+}
+set corners {slow fast}
+set cell_lib(slow) $kit_refs/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib(fast) $kit_refs/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set macro_lib_corner(slow) slow_1p08V_125C
+set macro_lib_corner(fast) fast_1p32V_m55C
+set flow_sdc constraints/func.sdc
+set signal_layers Metal2-Metal5
+set clock_layers Metal3-Metal5
+# cells that placement and repair must not add
+set dont_use {
+  sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_sdfbbp_1 sg13g2_dfrbp_2
+  sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
+  sg13g2_ebufn_* sg13g2_einvn_*
+}
+
+# floorplan
+set utilization 0.53
+set die_aspect 1.6
+set core_margin 30.0
+# width and height of the frozen die, or empty to derive the outline from the netlist
+set die_frozen {}
+set track_pitch {0.48 0.42}
+set macro_halo 40.0
+set pin_channel 70.0
+set narrow_channel 120.0
+set pin_layers {Metal3 Metal2}
+set corner_pins {clk 6.0 rst_n 14.0}
+set engine_cells {^u_eq[./](.*[./])?(loop_|ring_)}
+set engine_density 0.5
+
+# scan
+set scan_twins {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set scan_enable scan_en
+set chain_clocks {clk 7 pclk 1}
+# chains are ordered in rings of this width round the scan pins
+set chain_ring 40.0
+
+# power grid
+set rail_width 0.44
+set top_strap {2.2 75.6 13.6}
+set macro_strap {2.0 20.0 5.0}
+
+# placement
+set place_density 0.60
+set place_seed 1
+set capture_depth 30.0
+
+# loop report
+set loop_cells {^u_eq[./](.*[./])?loop_}
+set ring_cells {^u_eq[./](.*[./])?(loop_|ring_)}
