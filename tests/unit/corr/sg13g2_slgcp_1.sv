@@ -1,0 +1,17 @@
+module sg13g2_slgcp_1 (
+  input  logic GATE,
+  input  logic SCE,
+  input  logic CLK,
+  output logic GCLK
+);
+
+  logic enable_latch;
+
+  always_latch begin
+    if (!CLK)
+      enable_latch = GATE | SCE;
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule

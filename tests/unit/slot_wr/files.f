@@ -1,0 +1,2 @@
+rtl/slot_wr.sv
+tests/unit/slot_wr/slot_wr_tb.sv
