@@ -35,7 +35,13 @@ set includes {}
 foreach folder $::env(RTL_INCLUDES) {
   lappend includes -include $folder
 }
-read_rtl -top $top {*}$includes {*}$::env(RTL_FILES)
+set parameters {}
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+  foreach setting $::env(SYNTH_PARAMETERS) {
+    lappend parameters -parameter $setting
+  }
+}
+read_rtl -top $top {*}$includes {*}$parameters {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # instantiated clock gates stay, also where their enable is constant

@@ -11,7 +11,7 @@ PNR_VERSION := $(shell $(PNR) --version 2>/dev/null)
 
 # $(call synthesize,FOLDER,SDC): netlist FOLDER/$(TOP).v from $(RTL_FILES)
 synthesize = mkdir -p $(1) && DESIGN_TOP=$(TOP) SYNTH_OUT=$(1) SYNTH_SDC=$(2) THREADS=$(THREADS) \
-  RTL_FILES='$(RTL_FILES)' RTL_INCLUDES='$(RTL_INCLUDES)' \
+  RTL_FILES='$(RTL_FILES)' RTL_INCLUDES='$(RTL_INCLUDES)' SYNTH_PARAMETERS='$(PARAMETERS)' \
   $(SYNTH) $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 
 # $(call route_script,SCRIPT,LOG,VARIABLES): one session of the router
@@ -26,3 +26,6 @@ simulate = $(SIM) sim -f $(1) --top $(2) --seed $(3)
 
 # $(call prove,JOB): an equivalence job, which passes only with status 0
 prove = $(EQUIV) --config $(1)
+
+# $(call unit_test,UNIT,OPTIONS): a unit's own testbench in the four-state simulator
+unit_test = $(SIM) sim -f tests/unit/$(1)/files.f --top $(1)_tb $(2)
