@@ -12,10 +12,13 @@ RTL_INCLUDES := $(shell python3 -c 'import json; print(" ".join(json.load(open("
 endif
 RTL_FILES ?=
 RTL_INCLUDES ?=
+# top-level parameters for a trial synthesis, such as FF_TAPS=2
+PARAMETERS ?=
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/ports.sdc
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(CONSTRAINTS)
 
-.PHONY: all synth floorplan place picture check-floorplan loop-report clean FORCE
+.PHONY: all synth floorplan place picture check-floorplan loop-report clean FORCE \
+  test-model test-unit $(UNIT_TESTS) bench bench-sizes $(BENCH_SIZES) early ci
 all: place
 
 # content stamps
@@ -24,7 +27,7 @@ stamp = @mkdir -p $(@D); { sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new; 
   if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 $(FLOW)/synth.stamp: FORCE
-	$(call stamp,$(RTL_FILES) $(SYNTH_SCRIPT) $(CONSTRAINTS),$(TOP) $(RTL_INCLUDES) $(SYNTH_VERSION))
+	$(call stamp,$(RTL_FILES) $(SYNTH_SCRIPT) $(CONSTRAINTS),$(TOP) $(RTL_INCLUDES) $(PARAMETERS) $(SYNTH_VERSION))
 $(FLOW)/1_setup.stamp: $(FLOW)/synth/$(TOP).v FORCE
 	$(call stamp,$< $(FLOW_COMMON),$(PNR_VERSION))
 $(FLOW)/2_floorplan.stamp: $(FLOW)/1_setup.odb FORCE
@@ -71,6 +74,44 @@ check-floorplan: $(FLOW)/5_place.odb
 
 loop-report: $(FLOW)/5_place.odb
 	@$(call route_check,scripts/loop_report.tcl,$(FLOW)/loop_report.log,FLOW_OUT=$(FLOW) LOOP_DESIGN=$(FLOW)/5_place.odb)
+
+# model and unit tests
+test-model:
+	python3 -m pytest -q tests/model
+
+UNITS := apb corr demap err_bank mf slot_port slot_wr
+UNIT_TESTS := $(addprefix unit-,$(UNITS)) unit-eq-2 unit-eq-3 unit-eq-4
+test-unit: $(UNIT_TESTS)
+$(addprefix unit-,$(UNITS)): unit-%:
+	@mkdir -p build/unit
+	@$(call unit_test,$*,) > build/unit/$*.log 2>&1 || { tail -20 build/unit/$*.log; exit 1; }
+	@tail -1 build/unit/$*.log
+unit-eq-%:
+	@mkdir -p build/unit
+	@$(call unit_test,eq,-G FF_TAPS=$*) > build/unit/eq_$*.log 2>&1 || { tail -20 build/unit/eq_$*.log; exit 1; }
+	@tail -1 build/unit/eq_$*.log
+
+# every testbench run at each accepted FF_TAPS, in the four-state simulator
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_SIZES := $(foreach size,2 3 4,$(addprefix bench-$(size)-,$(BENCH_RUNS)))
+bench-sizes: $(BENCH_SIZES)
+$(BENCH_SIZES): bench-%:
+	@mkdir -p build/bench-sizes
+	@$(call bench_run,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*))) > build/bench-sizes/$*.log 2>&1 || { tail -20 build/bench-sizes/$*.log; exit 1; }
+	@grep -q '^BENCH PASS' build/bench-sizes/$*.log && tail -1 build/bench-sizes/$*.log
+
+# sign-off groups run in CI
+SIGNOFF_CONFIG := signoff/weser_rx.toml
+BENCH_CHECKS ?= lock,design,bench
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS)
+early: $(FLOW)/5_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/5_place.def
+
+# every CI step, each counted as passed or failed
+CI_STEPS ?= test-model test-unit bench bench-sizes place check-floorplan loop-report equiv early
+ci:
+	@scripts/run_steps.sh $(CI_STEPS)
 
 clean:
 	rm -rf $(FLOW)/synth $(FLOW)/reports $(FLOW)/*.stamp $(FLOW)/*.odb $(FLOW)/*.def $(FLOW)/*.log $(FLOW)/*.png

@@ -385,26 +385,28 @@ and the erased flag is set on its last beat. Every uncorrectable word read by th
 is logged as a critical error (UEC). A deferred record of the same word is raised to
 UEC (see Error records).
 
-Drain cycle count. The numbers below are those of the RTL's pipeline and are checked by
-the testbench's sustained run.
+Drain cycle count. The figures below are those of the RTL's pipeline. A pass issues 123
+reads (two to fill the window and one per symbol). The first product follows its reads by
+five cycles (address, macro read and capture, decode, pair select, derotation), and the
+ring then takes three more cycles after the last product.
 
-==================================  ===================================================
-step                                 cycles for one carrier, ``FF_TAPS`` = 3
-==================================  ===================================================
-state load (6 words, 2 of latency)   8
-backward pass                        2 + 5 + 121 + 4 = 132
-forward pass                         132
-write-back (5 words)                 5
-carrier total                        277
-==================================  ===================================================
+==================================  ====================================================
+step                                 cycles for one carrier
+==================================  ====================================================
+state load                           ``FF_TAPS + 5``
+backward pass                        2 + 5 + 121 + 3 = 131
+forward pass                         131
+write-back                           ``FF_TAPS + 2`` (skipped when erased)
+carrier total                        ``2 FF_TAPS + 269`` (273, 275 and 277 for 2, 3, 4)
+carrier erased during its passes     ``FF_TAPS + 267``
+carrier erased before its drain      1
+==================================  ====================================================
 
-Each pass takes two cycles to fill the window, five for address, read, capture, decode and
-derotation, one per symbol, and four to empty the ring. Six carriers take 1,662 cycles.
-The drain starts at most 20 cycles after the last ``s_axis_tlast`` handshake (filter and
-writer latency), and the last soft bit leaves at most 3 cycles after the ring empties,
-so the slot drain figure is at most 1,685 cycles without back-pressure, against the
-2,000-cycle window. Throughput does not depend on ``FF_TAPS`` except through the load and
-write-back lengths (one word each per tap pair).
+The last beat's handshake comes ``11 FF_TAPS + 1613`` cycles after the drain starts when
+``m_axis_tready`` stays high (1,635 at ``FF_TAPS`` = 2). The drain starts 19 cycles after
+the last ``s_axis_tlast`` handshake at the earliest and 20 at the latest, so the slot drain
+figure is at most 1,655 cycles at ``FF_TAPS`` = 2 and 1,677 at 4, against the 2,000-cycle
+window. Throughput depends on ``FF_TAPS`` only through the load and write-back.
 
 Soft demapper
 -------------
@@ -491,17 +493,26 @@ request. Two ``sync2`` flops bring it into ``clk``. The core acts once on a risi
 edge and raises a level acknowledge, which returns through two ``sync2`` flops. The bridge
 then completes the transfer (``pready``) and drops the request, and the core drops the
 acknowledge when it sees the request low. A request is raised only while the acknowledge
-is low. One access takes about 3 ``pclk`` and 5 ``clk`` cycles. Each domain's handshake
-flops are cleared asynchronously by that domain's own reset only. The other domain's reset
-arrives as a synchronized level (``sync2``) that clears them synchronously and holds them
-clear until it is released. After its reset the core waits for the request to be seen low
-before it acts on a rising edge.
+is seen low. A single access ends in the fifth ``pclk`` cycle, setup phase included, and
+back-to-back accesses take about 6.3 ``pclk`` cycles each.
+
+Each domain's handshake flops are cleared asynchronously by that domain's own reset only.
+The other domain's reset arrives as a synchronized level. The core's ready state crosses
+into ``pclk`` through ``sync2``, and while it is low the bridge ends every transfer at once
+with ``pslverr``. A request that is cut by a core reset stays raised until the core answers
+it, so all four phases complete and no acknowledge is left over. After its reset the core
+refuses requests without effect until the bridge has completed one handshake that carries
+no access, and only that handshake makes the core ready again. After an APB reset the
+bridge waits until it sees the acknowledge low before it raises a request. The transfer's
+address and data flops load only when a request is raised, so a request cut by an APB reset
+keeps its own address and data while the core may still be taking it.
 
 Reset of the core alone (``rst_n``). The core's registers, records, flags and pipelines
 clear and ``s_axis_tready`` is low. No soft bit leaves (``m_axis_tvalid`` is low). The
 macros keep their contents, but the state memory's ``taps_valid`` flags clear, and every
 stream must see ``s_axis_tlast`` again before its samples count. The APB bridge answers an
-access at once with ``pslverr`` while the synchronized core-reset level is high. A
+access at once with ``pslverr`` until the core is ready again, about 14 ``pclk`` cycles after
+the release. A
 transfer in flight when ``rst_n`` asserts ends with ``pslverr`` and has no effect after
 the release.
 
@@ -524,19 +535,29 @@ engine and the demapper. No register sits behind two gates.
 Units
 -----
 
+Cell counts are from trial syntheses of each unit at the slow corner with every register
+kept, before scan and repair.
+
 =============  =============================================================  ==========
-unit           function                                                       estimate
+unit           function                                                       cells
 =============  =============================================================  ==========
-``mf``         matched filter, history in ``u_mf_ram``                        2,000
-``slot_wr``    packing, SEC-DED encoding, write requests, sample counts,     1,000
-               framing, drain trigger, pending and overrun flags
-``slot_port``  six instances ``u_slot_buf[0..5]``: macro wrapper, write-      3,000
+``mf``         matched filter, sample counts, history in ``u_mf_ram``         3,393
+``slot_wr``    packing, SEC-DED encoding, write requests, framing, drain       1,825
+               trigger, pending and overrun flags
+``slot_port``  six instances ``u_slot_buf[0..5]``: macro wrapper, write-      4,926
                over-read arbitration, read capture, SEC-DED decode, events
-``corr``       training correlator and CORDIC                                 2,500
-``eq``         equalizer engine, sequencer, state memory access              19,000
-``demap``      differential soft demapper and skid buffer                     2,000
-``regs``       register file, error-record bank ``err_bank``, ``apb_bridge``  2,500
+``corr``       training correlator and CORDIC                                 6,163
+``eq``         equalizer engine, sequencer, state memory access (2, 3, 4      26,876
+               taps)                                                          32,930
+                                                                              39,251
+``demap``      differential soft demapper and skid buffer                     3,204
+``regs``       register file, error-record bank ``err_bank``, ``apb_bridge``  4,782
 =============  =============================================================  ==========
+
+The plan's estimate of about 32,000 cells assumed 19,000 for the engine. The kit has no
+full-adder cell, so each multiplier is built from AND-OR and XOR gates, and the engine's
+multipliers alone take about 14,500 cells at ``FF_TAPS`` = 3. ``FF_TAPS`` is set to 2, the
+value whose placed cell count comes nearest the plan (see ``runs/``).
 
 Internal connections between the units are listed in the RTL. Each macro sits in its
 wrapper (``sram_512x64``, ``sram_256x48``, ``sram_64x64``), which ties ``A_DLY`` to 1, the
