@@ -102,7 +102,7 @@ $(BENCH_SIZES): bench-%:
 
 # sign-off groups run in CI
 SIGNOFF_CONFIG := signoff/weser_rx.toml
-BENCH_CHECKS ?= lock,design,bench
+BENCH_CHECKS ?= lock,design,bench,mutants
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS)
 early: $(FLOW)/5_place.odb

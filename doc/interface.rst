@@ -44,6 +44,9 @@ port                  dir  width  clock function
 Both AXI4-Stream ports follow the AXI4-Stream handshake: a beat moves in a cycle where
 ``tvalid`` and ``tready`` are both high, and a valid beat holds its payload until it moves.
 
+``pready`` and ``pslverr`` are high only in the cycle that ends a transfer, and low
+whenever ``psel`` is low.
+
 While the core is in reset (``rst_n`` low, and until two ``clk`` edges after its
 release) ``s_axis_tready`` and ``m_axis_tvalid`` are low and ``irq`` is low. The slice
 accepts at most one sample in any 12 consecutive cycles and drops the samples of a stream
