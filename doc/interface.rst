@@ -153,5 +153,9 @@ correlator and engine on the read path                 never at once: a carrier 
                                                        drain waits until the correlator is idle
 correlator result and engine on the state memory       the correlator writes only while no drain
                                                        runs
-APB access during a core reset                         ends at once with ``pslverr``, no effect
+APB access during a core reset                         ends at once with ``pslverr``, no effect;
+                                                       an access that the core had already
+                                                       performed and acknowledged when
+                                                       ``rst_n`` asserted may end normally, and
+                                                       the reset then clears a written register
 =====================================================  ===========================================

@@ -493,8 +493,8 @@ request. Two ``sync2`` flops bring it into ``clk``. The core acts once on a risi
 edge and raises a level acknowledge, which returns through two ``sync2`` flops. The bridge
 then completes the transfer (``pready``) and drops the request, and the core drops the
 acknowledge when it sees the request low. A request is raised only while the acknowledge
-is seen low. A single access ends in the fifth ``pclk`` cycle, setup phase included, and
-back-to-back accesses take about 6.3 ``pclk`` cycles each.
+is seen low. A single access ends in the fifth or sixth ``pclk`` cycle, setup phase included, and
+back-to-back accesses take 6 to 7 ``pclk`` cycles each.
 
 Each domain's handshake flops are cleared asynchronously by that domain's own reset only.
 The other domain's reset arrives as a synchronized level. The core's ready state crosses
@@ -514,7 +514,9 @@ stream must see ``s_axis_tlast`` again before its samples count. The APB bridge 
 access at once with ``pslverr`` until the core is ready again, about 14 ``pclk`` cycles after
 the release. A
 transfer in flight when ``rst_n`` asserts ends with ``pslverr`` and has no effect after
-the release.
+the release. The exception is an access that the core had already performed and whose
+acknowledge was already crossing: the bridge learns of the reset two ``pclk`` edges later,
+so that access ends normally, and the reset then clears what it wrote.
 
 Reset of the APB side alone (``presetn``). The bridge clears, ``pready`` is low and
 ``pslverr`` low. The core keeps processing samples and producing soft bits, and it keeps
