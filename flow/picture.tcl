@@ -6,5 +6,6 @@ foreach lef [glob $kit_refs/sg13g2_sram/lef/RM_IHPSG13_1P_*_c2_bm_bist.lef] {
 }
 read_def $::env(PICTURE_DEF)
 
-# cells and macros, without the supply straps that would hide them
-save_image -width $::env(PICTURE_WIDTH) -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} $::env(PICTURE_PNG)
+# cells and macros, without the supply straps and fill cells that would hide them
+save_image -width $::env(PICTURE_WIDTH) -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
+  -display_option {{Instances/Physical/Fill cell} false} $::env(PICTURE_PNG)

@@ -2,6 +2,7 @@
 set design_top weser_rx
 set kit_refs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set kit_rc $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/config.tcl
+set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 set tech_lef $kit_refs/sg13g2_stdcell/lef/sg13g2_tech.lef
 set cell_lef $kit_refs/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 set macro_masters {
@@ -64,3 +65,27 @@ set capture_depth 30.0
 # loop report
 set loop_cells {^u_eq[./](.*[./])?loop_}
 set ring_cells {^u_eq[./](.*[./])?(loop_|ring_)}
+
+# clock tree
+set trunk_buffer sg13g2_buf_16
+set trunk_spacing 500.0
+set clock_gate_cell sg13g2_slgcp_1
+# the kit's fanout limit of 8 holds at the leaves of the tree too
+set cluster_size 8
+set max_skew 0.2
+set setup_margin 0.05
+set hold_margin 0.03
+set macro_hold_margin 0.1
+
+# clock report
+set insertion_limit 2.7
+set skew_limit 0.6
+
+# routing
+# global routing keeps these shares of each layer free, most on the crowded lower layers
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+# detailed routing starts only from a global route whose worst setup and hold slacks reach this
+set route_start_slack -0.1
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
