@@ -1,6 +1,7 @@
 TOP := weser_rx
 FLOW := build/flow
 OPENROAD ?= openroad
+KLAYOUT ?= klayout
 
 include tools/tools.mk
 
@@ -17,7 +18,7 @@ PARAMETERS ?=
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/ports.sdc
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(CONSTRAINTS)
 
-.PHONY: all synth floorplan place picture check-floorplan loop-report clean FORCE \
+.PHONY: all synth floorplan place cts route final gds picture final-picture check-floorplan loop-report clock-report clean FORCE \
   test-model test-unit $(UNIT_TESTS) bench bench-sizes $(BENCH_SIZES) early ci
 all: place
 
@@ -38,6 +39,14 @@ $(FLOW)/4_pdn.stamp: $(FLOW)/3_scan.odb FORCE
 	$(call stamp,$< $(FLOW_COMMON) flow/pdn.tcl,$(PNR_VERSION))
 $(FLOW)/5_place.stamp: $(FLOW)/4_pdn.odb FORCE
 	$(call stamp,$< $(FLOW_COMMON) flow/place.tcl,$(PNR_VERSION))
+$(FLOW)/6_cts.stamp: $(FLOW)/5_place.odb FORCE
+	$(call stamp,$< $(FLOW_COMMON) flow/cts.tcl,$(PNR_VERSION))
+$(FLOW)/7_route.stamp: $(FLOW)/6_cts.odb FORCE
+	$(call stamp,$< $(FLOW_COMMON) flow/route.tcl,$(PNR_VERSION))
+$(FLOW)/8_final.stamp: $(FLOW)/7_route.odb FORCE
+	$(call stamp,$< $(FLOW_COMMON) flow/final.tcl,$(PNR_VERSION))
+$(FLOW)/gds.stamp: $(FLOW)/8_final.odb FORCE
+	$(call stamp,$(FLOW)/8_final.def flow/gds.py,$(shell $(KLAYOUT) -v))
 
 # synthesis
 synth: $(FLOW)/synth/$(TOP).v
@@ -56,15 +65,36 @@ $(FLOW)/4_pdn.odb: $(FLOW)/4_pdn.stamp
 	$(call route_script,flow/pdn.tcl,$(FLOW)/4_pdn.log,FLOW_OUT=$(FLOW) FLOW_FROM=$(FLOW)/3_scan.odb)
 $(FLOW)/5_place.odb: $(FLOW)/5_place.stamp
 	$(call route_script,flow/place.tcl,$(FLOW)/5_place.log,FLOW_OUT=$(FLOW) FLOW_FROM=$(FLOW)/4_pdn.odb)
+$(FLOW)/6_cts.odb: $(FLOW)/6_cts.stamp
+	$(call route_script,flow/cts.tcl,$(FLOW)/6_cts.log,FLOW_OUT=$(FLOW) FLOW_FROM=$(FLOW)/5_place.odb)
+$(FLOW)/7_route.odb: $(FLOW)/7_route.stamp
+	$(call route_script,flow/route.tcl,$(FLOW)/7_route.log,FLOW_OUT=$(FLOW) FLOW_FROM=$(FLOW)/6_cts.odb)
+$(FLOW)/8_final.odb: $(FLOW)/8_final.stamp
+	$(call route_script,flow/final.tcl,$(FLOW)/8_final.log,FLOW_OUT=$(FLOW) FLOW_FROM=$(FLOW)/7_route.odb)
+
+# layout merged with the cells' own layouts
+$(FLOW)/$(TOP).gds: $(FLOW)/gds.stamp
+	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(FLOW)/8_final.def -rd gds_file=$@ -rd top=$(TOP) \
+	  > $(FLOW)/gds.log 2>&1 || { tail -20 $(FLOW)/gds.log; exit 1; }
 
 floorplan: $(FLOW)/4_pdn.odb
 place: $(FLOW)/5_place.odb
+cts: $(FLOW)/6_cts.odb
+route: $(FLOW)/7_route.odb
+final: $(FLOW)/8_final.odb
+gds: $(FLOW)/$(TOP).gds
 
 # picture of the placed design
 picture: $(FLOW)/$(TOP).png
 $(FLOW)/$(TOP).png: $(FLOW)/5_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW)/5_place.def PICTURE_PNG=$@ PICTURE_WIDTH=640 \
 	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(FLOW)/picture.log 2>&1 || { tail -20 $(FLOW)/picture.log; exit 1; }
+
+# picture of the routed design
+final-picture: $(FLOW)/$(TOP)_final.png
+$(FLOW)/$(TOP)_final.png: $(FLOW)/8_final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW)/8_final.def PICTURE_PNG=$@ PICTURE_WIDTH=640 \
+	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(FLOW)/final_picture.log 2>&1 || { tail -20 $(FLOW)/final_picture.log; exit 1; }
 
 # checks
 # the floorplan check reads the netlist as it entered placement and the placed design
@@ -74,6 +104,18 @@ check-floorplan: $(FLOW)/5_place.odb
 
 loop-report: $(FLOW)/5_place.odb
 	@$(call route_check,scripts/loop_report.tcl,$(FLOW)/loop_report.log,FLOW_OUT=$(FLOW) LOOP_DESIGN=$(FLOW)/5_place.odb)
+
+# equivalence with the RTL
+.PHONY: equiv equiv-synth
+equiv: $(FLOW)/5_place.odb
+	@$(call equivalence,$(FLOW)/5_place.v,$(FLOW)/equiv/place)
+equiv-synth: $(FLOW)/synth/$(TOP).v
+	@$(call equivalence,$(FLOW)/synth/$(TOP).v,$(FLOW)/equiv/synth)
+
+# insertion delay, skew and utilization of a design with its tree, the final one unless named
+CLOCK_DESIGN ?= $(FLOW)/8_final.odb
+clock-report: $(CLOCK_DESIGN)
+	@$(call route_check,scripts/clock_report.tcl,$(FLOW)/clock_report.log,FLOW_OUT=$(FLOW) CLOCK_DESIGN=$(CLOCK_DESIGN))
 
 # model and unit tests
 test-model:
@@ -114,6 +156,27 @@ ci:
 	@scripts/run_steps.sh $(CI_STEPS)
 
 clean:
-	rm -rf $(FLOW)/synth $(FLOW)/reports $(FLOW)/*.stamp $(FLOW)/*.odb $(FLOW)/*.def $(FLOW)/*.log $(FLOW)/*.png
+	rm -rf $(FLOW)/synth $(FLOW)/reports $(FLOW)/*.stamp $(FLOW)/*.odb $(FLOW)/*.def $(FLOW)/*.log $(FLOW)/*.png $(FLOW)/*.v $(FLOW)/*.gds
 
 FORCE:
+
+# scan shift and reset runs on the routed netlist
+# the placed netlist and the stitching log give the lengths that the routed chains must shift through
+.PHONY: scan-sim x-check
+GATE_NETLIST ?= $(FLOW)/8_final.v
+SCANSIM_OUT ?= build/scansim
+scan-sim:
+	@test -f $(GATE_NETLIST) || { echo "scan-sim: no $(GATE_NETLIST)"; exit 1; }
+	@mkdir -p $(SCANSIM_OUT)
+	@python3 tests/scan/chains.py lengths $(FLOW)/5_place.v --log $(FLOW)/5_place.log --output $(SCANSIM_OUT)/lengths.f
+	@$(call gate_sim,tests/scan/files.f,$(GATE_NETLIST),scan_shift_tb,$(SCANSIM_OUT)/lengths.f) \
+	  > $(SCANSIM_OUT)/scan_shift.log 2>&1 || { tail -20 $(SCANSIM_OUT)/scan_shift.log; exit 1; }
+	@grep '^chain' $(SCANSIM_OUT)/scan_shift.log; grep '^SCAN SHIFT PASS' $(SCANSIM_OUT)/scan_shift.log
+
+x-check:
+	@test -f $(GATE_NETLIST) || { echo "x-check: no $(GATE_NETLIST)"; exit 1; }
+	@mkdir -p $(SCANSIM_OUT)
+	@python3 tests/scan/chains.py ends $(GATE_NETLIST) --output $(SCANSIM_OUT)/ends.f
+	@$(call gate_sim,tests/xcheck/files.f,$(GATE_NETLIST),reset_x_tb,$(SCANSIM_OUT)/ends.f) \
+	  > $(SCANSIM_OUT)/reset_x.log 2>&1 || { tail -20 $(SCANSIM_OUT)/reset_x.log; exit 1; }
+	@grep '^ID\|^scan_out' $(SCANSIM_OUT)/reset_x.log; grep '^X CHECK PASS' $(SCANSIM_OUT)/reset_x.log

@@ -164,6 +164,14 @@ if {$stitched != $flops} {
   error "place: $stitched of $flops scan flops are on a chain"
 }
 
+# port buffers
+# every switching port gets a buffer of its own, as the sign-off's electrical check asks
+buffer_ports
+# the inputs under case analysis are left out by buffer_ports, so they get theirs by name
+foreach port [list $scan_enable test_mode] {
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $port -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+
 # buffer trees and legal places
 # scan_en is held by case analysis in the flow's constraints, so its tree is asked for by name
 estimate_parasitics -placement
@@ -230,3 +238,4 @@ report_worst_slack -min
 report_design_area
 
 save_stage 5_place
+write_verilog $out/5_place.v

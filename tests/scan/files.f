@@ -1,0 +1,1 @@
+tests/scan/scan_shift_tb.sv

@@ -1,0 +1,1 @@
+tests/xcheck/reset_x_tb.sv
