@@ -18,7 +18,7 @@ PARAMETERS ?=
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/ports.sdc
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(CONSTRAINTS)
 
-.PHONY: all synth floorplan place cts route final gds picture final-picture check-floorplan loop-report clock-report clean FORCE \
+.PHONY: all synth floorplan place cts route final gds views picture final-picture check-floorplan loop-report clock-report clean FORCE \
   test-model test-unit $(UNIT_TESTS) bench bench-sizes $(BENCH_SIZES) early ci
 all: place
 
@@ -84,6 +84,26 @@ route: $(FLOW)/7_route.odb
 final: $(FLOW)/8_final.odb
 gds: $(FLOW)/$(TOP).gds
 
+# hand-off views
+# each corner's timing model and parasitics are written in a session of their own, the abstract and constraints in one more
+VIEWS := $(FLOW)/views
+VIEW_CORNERS := slow typical fast
+VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.lef .sdc .v .gds) \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef)
+views: $(VIEW_FILES)
+$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).sdc &: $(FLOW)/8_final.odb flow/views.tcl $(FLOW_COMMON)
+	@mkdir -p $(VIEWS)
+	$(call route_script,flow/views.tcl,$(VIEWS)/block.log,FLOW_FROM=$(FLOW)/8_final.odb VIEWS_OUT=$(VIEWS))
+$(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(FLOW)/8_final.odb flow/views.tcl $(FLOW_COMMON)
+	@mkdir -p $(VIEWS)
+	$(call route_script,flow/views.tcl,$(VIEWS)/$*.log,FLOW_FROM=$(FLOW)/8_final.odb VIEWS_OUT=$(VIEWS) VIEWS_CORNER=$*)
+$(VIEWS)/$(TOP).v: $(FLOW)/8_final.odb
+	@mkdir -p $(VIEWS)
+	cp $(FLOW)/8_final.v $@
+$(VIEWS)/$(TOP).gds: $(FLOW)/$(TOP).gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
 # picture of the placed design
 picture: $(FLOW)/$(TOP).png
 $(FLOW)/$(TOP).png: $(FLOW)/5_place.odb flow/picture.tcl
@@ -102,8 +122,10 @@ check-floorplan: $(FLOW)/5_place.odb
 	@$(call route_check,scripts/check_floorplan.tcl,$(FLOW)/check_floorplan.log,\
 	  FLOW_OUT=$(FLOW) CHECK_FLOORPLAN_DEF=$(FLOW)/3_scan.def CHECK_PLACED_DEF=$(FLOW)/5_place.def)
 
-loop-report: $(FLOW)/5_place.odb
-	@$(call route_check,scripts/loop_report.tcl,$(FLOW)/loop_report.log,FLOW_OUT=$(FLOW) LOOP_DESIGN=$(FLOW)/5_place.odb)
+# the decision loop and lms ring of a design, the placed one unless named
+LOOP_DESIGN ?= $(FLOW)/5_place.odb
+loop-report: $(LOOP_DESIGN)
+	@$(call route_check,scripts/loop_report.tcl,$(FLOW)/loop_report.log,FLOW_OUT=$(FLOW) LOOP_DESIGN=$(LOOP_DESIGN))
 
 # equivalence with the RTL
 .PHONY: equiv equiv-synth
@@ -149,6 +171,16 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS)
 early: $(FLOW)/5_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/5_place.def
+
+# sign-off: the layout to GDS and views, the sign-off command, and the project's own checks on the final design
+# the loop report then reads the routed database, and SIGNOFF_OPTIONS can narrow the command, as in --only slack
+SIGNOFF_OPTIONS ?=
+SIGNOFF_STEPS ?= gds views signoff-run scan-sim x-check clock-report loop-report check-floorplan
+.PHONY: signoff signoff-run
+signoff:
+	@LOOP_DESIGN=$(FLOW)/8_final.odb scripts/run_steps.sh $(SIGNOFF_STEPS)
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_OPTIONS)
 
 # every CI step, each counted as passed or failed
 CI_STEPS ?= test-model test-unit bench bench-sizes place check-floorplan loop-report equiv early

@@ -1,8 +1,14 @@
 # drivers
-# the clock generator and the apb clock driver are taken as the strongest buffer allowed at a port
-set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk pclk}]
-# every other input comes from a port buffer of the neighbouring block or of the chip's bus
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+# the block's timing views are written with port_drivers at 0, since the chip's own drivers take their place
+if {![info exists ::port_drivers]} {
+  set ::port_drivers 1
+}
+if {$::port_drivers} {
+  # the clock generator and the apb clock driver are taken as the strongest buffer allowed at a port
+  set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk pclk}]
+  # every other input comes from a port buffer of the neighbouring block or of the chip's bus
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+}
 
 # loads
 # one buf_4 input of the adjacent channelizer and about 35 um of wire

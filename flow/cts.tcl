@@ -62,6 +62,33 @@ clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size $cluster_size -
 set pclk_net [[[$block findBTerm pclk] getNet] getName]
 clock_tree_synthesis -clk_nets [list [$tap_net getName] $pclk_net] -sink_clustering_size $cluster_size -max_skew $max_skew
 
+# root fanout
+# the tree builder can hang more leaf buffers on a root than the kit's fanout limit of 8 allows, so such a root's loads
+# are shared by place among new buffers, which puts every branch one level deeper and keeps the balance
+foreach root [list [$tap_net getName] $pclk_net] {
+  set places {}
+  foreach iterm [[$block findNet $root] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend places [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $x $y]
+    }
+  }
+  if {[llength $places] <= $cluster_size} continue
+  set middle_x [expr {[tcl::mathop::+ {*}[lmap entry $places { lindex $entry 1 }]] / double([llength $places])}]
+  set middle_y [expr {[tcl::mathop::+ {*}[lmap entry $places { lindex $entry 2 }]] / double([llength $places])}]
+  set loads [lsort -real -index 1 [lmap entry $places {
+    lassign $entry pin x y
+    list $pin [expr {atan2($y - $middle_y, $x - $middle_x)}]
+  }]]
+  set groups [expr {int(ceil([llength $loads] / double($cluster_size)))}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set share [lrange $loads [expr {$group * [llength $loads] / $groups}] [expr {($group + 1) * [llength $loads] / $groups - 1}]]
+    insert_buffer -buffer_cell $root_buffer -load_pins [get_pins [lmap entry $share { lindex $entry 0 }]] \
+      -buffer_name ${root}_split_$group -net_name ${root}_split_$group
+  }
+  puts "cts: [llength $loads] loads of $root shared among $groups buffers"
+}
+
 # constraints with the tree
 # they are read again so that the port budgets count from the tree's mean arrival
 set ::clock_tree_built 1

@@ -14,37 +14,75 @@ foreach inst [$block getInsts] {
 puts "place: $members loop and ring cells held in the engine region"
 
 # capture flops at the macro pins
-# a flop that takes a macro output straight is held in a strip along that macro's pin edge
+# a flop that takes a macro output straight is set by its pin before global placement, D pin in line with it, in the
+# nearest free row along the pin edge, so that repair finds no long wire there to buffer
+# they are firm for global placement only, so that repair may still size them and legalization moves them a little
+set capture_flops {}
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} continue
   set box [$macro getBBox]
-  set depth [expr {round($capture_depth * $dbu)}]
-  if {[pin_edge $macro] eq "bottom"} {
-    set strip [list [$box xMin] [expr {[$box yMin] - $depth}] [$box xMax] [$box yMin]]
-  } else {
-    set strip [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $depth}]]
+  set edge [pin_edge $macro]
+
+  set rows {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMax] <= [$box xMin] || [$row_box xMin] >= [$box xMax]} continue
+    if {$edge eq "bottom" && [$row_box yMax] <= [$box yMin]} {
+      lappend rows [list $row [expr {[$box yMin] - [$row_box yMax]}]]
+    } elseif {$edge eq "top" && [$row_box yMin] >= [$box yMax]} {
+      lappend rows [list $row [expr {[$row_box yMin] - [$box yMax]}]]
+    }
   }
+  set rows [lmap entry [lsort -integer -index 1 $rows] { lindex $entry 0 }]
+
   set captures {}
   foreach iterm [$macro getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
     foreach load [[$iterm getNet] getITerms] {
       set flop [$load getInst]
       if {[[$load getMTerm] getName] eq "D" && [[$flop getMaster] getName] in $scan_masters && [$flop getRegion] eq "NULL"} {
-        lappend captures $flop
+        lassign [$iterm getAvgXY] found pin_x
+        lappend captures [list $flop $pin_x]
       }
     }
   }
   if {![llength $captures]} continue
-  set region [odb::dbRegion_create $block "capture_[llength [$block getRegions]]"]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region {*}$strip
-  foreach flop $captures {
-    $region addInst $flop
+
+  set row_ends [dict create]
+  foreach entry [lsort -integer -index 1 $captures] {
+    lassign $entry flop pin_x
+    set master [$flop getMaster]
+    set d_box [[$master findMTerm D] getBBox]
+    set width [$master getWidth]
+    set placed 0
+    foreach row $rows {
+      set row_box [$row getBBox]
+      set site_width [[$row getSite] getWidth]
+      set origin [lindex [$row getOrigin] 0]
+      set left [expr {$pin_x - ([$d_box xMin] + [$d_box xMax]) / 2}]
+      set left [expr {$origin + round(double($left - $origin) / $site_width) * $site_width}]
+      set left [expr {max($left, [$row_box xMin])}]
+      set left [expr {min($left, [$row_box xMax] - $width)}]
+      if {$left < [$row_box xMin] || ([dict exists $row_ends $row] && $left < [dict get $row_ends $row] + $site_width)} continue
+      $flop setOrient [$row getOrient]
+      $flop setLocation $left [$row_box yMin]
+      $flop setPlacementStatus FIRM
+      dict set row_ends $row [expr {$left + $width}]
+      lappend capture_flops $flop
+      set placed 1
+      break
+    }
+    if {!$placed} {
+      error "place: no row along [$macro getName] takes [$flop getName]"
+    }
   }
-  puts "place: [llength $captures] capture flops held along the pins of [$macro getName]"
+  puts "place: [llength $captures] capture flops set at the pins of [$macro getName] in [dict size $row_ends] rows"
 }
 
 global_placement -timing_driven -density $place_density -random_seed $place_seed
+foreach flop $capture_flops {
+  $flop setPlacementStatus PLACED
+}
 
 # scan chains by place
 # each chain runs out from the scan pins and back in rings, so that it starts and ends near its ports
@@ -63,6 +101,34 @@ proc ring_order {entries outward} {
   set keyed [lsort -real -index 2 $keyed]
   set keyed [lsort -integer -index 1 [expr {$outward ? "-increasing" : "-decreasing"}] $keyed]
   lmap entry $keyed { lindex $entry 0 }
+}
+
+# a flop has a reset unless its reset pin is tied off, behind buffers or not
+proc has_reset {inst} {
+  set pin [$inst findITerm RESET_B]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    return 0
+  }
+  set net [$pin getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [string match sg13g2_tie* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]] && ![string match sg13g2_inv_* [[$driver getMaster] getName]]} {
+      return 1
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
 }
 
 # a flop whose data comes from no register of its own clock may be a synchronizer's first stage
@@ -113,7 +179,8 @@ foreach {clock count} $chain_clocks {
     set middle [expr {[llength $sector] / 2}]
     set flops [concat [ring_order [lrange $sector 0 $middle-1] 1] [ring_order [lrange $sector $middle end] 0]]
     set last [expr {[llength $flops] - 1}]
-    while {$last >= 0 && [first_stage [lindex $flops $last] $clock_flops]} {
+    # the last flop shows on scan_out in functional mode too, so it must have a reset and be no synchronizer's first stage
+    while {$last >= 0 && (![has_reset [lindex $flops $last]] || [first_stage [lindex $flops $last] $clock_flops])} {
       incr last -1
     }
     if {$last < 0} {

@@ -15,6 +15,9 @@ set cell_lib(slow) $kit_refs/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.l
 set cell_lib(fast) $kit_refs/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set macro_lib_corner(slow) slow_1p08V_125C
 set macro_lib_corner(fast) fast_1p32V_m55C
+# the typical corner serves only the hand-off views
+set cell_lib(typical) $kit_refs/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set macro_lib_corner(typical) typ_1p20V_25C
 set flow_sdc constraints/func.sdc
 set signal_layers Metal2-Metal5
 set clock_layers Metal3-Metal5
@@ -60,7 +63,8 @@ set macro_strap {2.0 20.0 5.0}
 # placement
 set place_density 0.60
 set place_seed 1
-set capture_depth 30.0
+# a capture flop's D pin stands at most this far from its macro output pin, along the wire
+set capture_reach 25.0
 
 # loop report
 set loop_cells {^u_eq[./](.*[./])?loop_}
@@ -69,6 +73,7 @@ set ring_cells {^u_eq[./](.*[./])?(loop_|ring_)}
 # clock tree
 set trunk_buffer sg13g2_buf_16
 set trunk_spacing 500.0
+set root_buffer sg13g2_buf_8
 set clock_gate_cell sg13g2_slgcp_1
 # the kit's fanout limit of 8 holds at the leaves of the tree too
 set cluster_size 8

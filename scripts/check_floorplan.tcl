@@ -114,6 +114,64 @@ foreach inst $macros {
   verdict [expr {$intruders == 0}] "[$inst getName]: $intruders cells inside its $macro_halo um halo"
 }
 
+# capture flops
+# a macro output that reaches one flop's D pin, straight or through buffers and inverters, has a capture flop
+# the flop must take it straight and stand by its pin, and an antenna diode on the net is no cell between
+proc capture_of {iterm} {
+  set between 0
+  while {1} {
+    set loads {}
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isOutputSignal] || [[[$load getInst] getMaster] getName] eq $::antenna_cell} continue
+      lappend loads $load
+    }
+    if {[llength $loads] != 1} {
+      return {}
+    }
+    set load [lindex $loads 0]
+    set inst [$load getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] && [[$load getMTerm] getName] eq "D"} {
+      return [list $inst $load $between]
+    }
+    switch -glob [$master getName] {
+      sg13g2_buf_* - sg13g2_dlygate* { set iterm [$inst findITerm X] }
+      sg13g2_inv_* { set iterm [$inst findITerm Y] }
+      default { return {} }
+    }
+    if {[$iterm getNet] eq "NULL"} {
+      return {}
+    }
+    incr between
+  }
+}
+foreach inst $macros {
+  set captures 0
+  set behind 0
+  set far 0
+  set worst 0.0
+  set worst_flop ""
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set capture [capture_of $iterm]
+    if {![llength $capture]} continue
+    lassign $capture flop d_pin between
+    incr captures
+    if {$between} { incr behind }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    lassign [$d_pin getAvgXY] found d_x d_y
+    set distance [microns [expr {abs($pin_x - $d_x) + abs($pin_y - $d_y)}]]
+    if {$distance > $capture_reach} { incr far }
+    if {$distance > $worst} {
+      set worst $distance
+      set worst_flop [$flop getName]
+    }
+  }
+  if {!$captures} continue
+  verdict [expr {$far == 0 && $behind == 0}] [format "%s: %d capture flops, %d farther than %.0f um from their pins (worst %.1f um, %s), %d behind a cell" \
+    [$inst getName] $captures $far $capture_reach $worst $worst_flop $behind]
+}
+
 # pin sides
 set sides {
   left {s_axis_tdata s_axis_tuser s_axis_tlast s_axis_tvalid s_axis_tready}
@@ -240,6 +298,34 @@ proc first_stage {inst clock} {
   }
   return 0
 }
+# a flop has a reset unless its reset pin is tied off, behind buffers or not
+proc has_reset {inst} {
+  set pin [$inst findITerm RESET_B]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    return 0
+  }
+  set net [$pin getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [string match sg13g2_tie* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]] && ![string match sg13g2_inv_* [[$driver getMaster] getName]]} {
+      return 1
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 set lengths {}
 set on_chains 0
 for {set chain 0} {$chain < 8} {incr chain} {
@@ -266,6 +352,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
   set wanted [expr {$chain < 7 ? "clk" : "pclk"}]
   verdict [expr {$ends && $clocks eq $wanted}] "chain $chain: $length flops on [join $clocks {, }] from scan_in\[$chain\] to scan_out\[$chain\]"
   verdict [expr {$last ne "" && ![first_stage $last $wanted]}] "chain $chain ends on [expr {$last eq "" ? "nothing" : [$last getName]}], no synchronizer's first stage"
+  verdict [expr {$last ne "" && [has_reset $last]}] "chain $chain ends on a flop with a reset, so scan_out\[$chain\] is known after reset"
   if {$chain < 7} { lappend lengths $length }
   incr on_chains $length
 }

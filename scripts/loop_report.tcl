@@ -1,7 +1,25 @@
 set ::env(FLOW_FROM) $::env(LOOP_DESIGN)
 source [file join [file dirname [info script]] .. flow setup.tcl]
 set block [ord::get_db_block]
-estimate_parasitics -placement
+
+# clocks and parasitics
+# a design with its clock tree is timed on propagated clocks, and a routed one on extracted wires
+if {[$block findInst clk_trunk_buffer_0] ne "NULL"} {
+  set ::clock_tree_built 1
+  read_sdc $flow_sdc
+}
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  extract_parasitics -for_timing -ext_model_file $extraction_rules
+} else {
+  estimate_parasitics -placement
+}
 
 puts [format "%-14s %6s %12s %16s  %s" set cells "slack (ns)" "span (um)" "worst path"]
 set missing 0
