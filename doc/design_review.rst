@@ -77,7 +77,8 @@ second reading of the plan. Run names refer to the testbench runs listed in
        2.7 ns limit (not shown to fail).
      - medium
      - Clock gates are one level deep.
-     - The insertion delay and skew script on the first clock-tree run.
+     - The insertion delay and skew script: 2.05 ns and 0.19 ns at the slow corner on
+       the first routed layout (runs R02).
    * - S1
      - Stored taps fit the previous burst's carrier phase. A burst 180 degrees away
        starts training with inverted outputs, and no step size recovers every phase

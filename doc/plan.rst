@@ -220,6 +220,10 @@ rotated by ``-q_m * pi/4``. Rotations by multiples of pi/2 are exact. Rotations 
 
 The chosen offset ``t*`` is the first ``t`` (from -8 upward) with the largest ``M``.
 
+The search finds the timing for frequency offsets up to about 900 Hz at the outer timing
+offsets and about 1,000 Hz elsewhere. Beyond that the midamble's correlation is lost in the
+rotation.
+
 Frequency. At ``t*`` the correlator forms ``C1_b`` over ``m`` = 0 to 4 and ``C2_b`` over
 ``m`` = 6 to 10 in the same way, and ``P = sum over b of C2_b * conj(C1_b)``. The
 frequency word is
@@ -570,9 +574,20 @@ Floorplan
 
 The outline is a rectangle whose width is 1.6 times its height. It is sized so that the
 standard cells and the macros fill 53% of the core at the floorplan, with 30 um from the die
-edge to the core. The macros cover 1,021,959 um2 (six 784.48 x 191.34 um, one 596.48 x
-118.78 um and one 784.48 x 64.36 um). With about 0.55 mm2 of cells the die is about
-2,240 x 1,400 um. The outline is fixed at RTL freeze from the measured cell area.
+edge to the core. The macros cover 1,021,953 um2 (six 784.48 x 191.34 um, one 596.48 x
+118.78 um and one 784.48 x 64.36 um). The outline was fixed at RTL freeze from the frozen
+netlist, whose cells (with flops counted at their scan twins' size) cover 762,447 um2:
+
+==================  ==========================  =============
+item                size                        area
+==================  ==========================  =============
+die                 2,398.08 x 1,500.66 um      3.599 mm2
+core                2,337.60 x 1,440.18 um      3.367 mm2
+==================  ==========================  =============
+
+The core's sides are rounded up to the placement grid, so the die's width is 1.598 times
+its height and the utilization at the floorplan is 53.00%. Clock tree, repair and port
+buffers raise it to about 55% after routing.
 
 .. code-block:: none
 

@@ -33,7 +33,9 @@ set utilization 0.53
 set die_aspect 1.6
 set core_margin 30.0
 # width and height of the frozen die, or empty to derive the outline from the netlist
-set die_frozen {}
+# fixed at RTL freeze from the frozen netlist: 762,447 um2 of cells and 1,021,953 um2 of macros
+# fill 53.00% of a 2337.60 x 1440.18 um core
+set die_frozen {2398.08 1500.66}
 set track_pitch {0.48 0.42}
 set macro_halo 40.0
 set pin_channel 70.0
