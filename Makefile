@@ -166,7 +166,7 @@ $(BENCH_SIZES): bench-%:
 
 # sign-off groups run in CI
 SIGNOFF_CONFIG := signoff/weser_rx.toml
-BENCH_CHECKS ?= lock,design,bench,mutants
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS)
 early: $(FLOW)/5_place.odb
