@@ -13,8 +13,11 @@ run                            stage      cells     WNS      TNS      hold      
 r01 trial, FF_TAPS 2           placement  57,777    +0.32    0        -0.59 i   n/a    n/a      n/a
 r01 trial, FF_TAPS 3           placement  65,008    -0.19    -0.47    -0.58 i   n/a    n/a      n/a
 r01 trial, FF_TAPS 4           placement  72,214    -0.40    -3.03    -0.59 i   n/a    n/a      n/a
-r02 first full pass            sign-off   59,741    +0.664   0        +0.094    0      R02_DRC  834,771
+r02 first full pass            sign-off   59,726    +0.676   0        +0.090    0      0        834,771
+r03 capture flops at pins      sign-off   59,368    +0.757   0        +0.087    0      0        828,520
 =============================  =========  ========  =======  =======  ========  =====  =======  =========
 
 ``i``: ideal clocks and no hold repair, so not a finding. ``n/a``: the run did not reach
-that stage.
+that stage. The trial runs' placed figures for the design as it now stands (commit
+``e10461a``) are 58,060 placed cells, WNS +0.36 ns and TNS 0. ``runs/signoff.csv`` holds
+the figures of R03 that the sign-off command compares on later runs; the command wrote it.
