@@ -632,6 +632,27 @@ path                                   outside      inside
 APB inputs and outputs                 9.0 ns       10.4 ns of 20 ns
 ====================================  ===========  ====================================
 
+Drivers and loads at the ports:
+
+==========================================  ===================  ==========================
+ports                                       driver or load       reason
+==========================================  ===================  ==========================
+``clk``, ``pclk``                           ``sg13g2_buf_8``     the strongest cell allowed
+                                                                 at a port
+every other input                           ``sg13g2_buf_4``     a port buffer of the
+                                                                 neighbour or the chip bus
+``s_axis_tready``                           10 fF                one input and about 35 um
+                                                                 of wire (adjacent block)
+``m_axis_*``, ``irq``                       50 fF                a repeater and up to
+                                                                 250 um of wire
+``prdata``, ``pready``, ``pslverr``,        20 fF                one gate input and about
+``scan_out``                                                     90 um of wire
+==========================================  ===================  ==========================
+
+The scan ports take 30% of their chain's clock period outside the block, and the resets
+and the APB crossing are bounded by one core period (``set_max_delay`` with the clock
+latency left out) with no hold check.
+
 The inside figures are the period less the outside delay and the setup uncertainty (3% of
 the period, 0.261 ns on ``clk``). Hold uses 50 ps and every path carries 5% OCV. A 512 x 64
 read leaves about 1.2 ns of the period after the macro's clock-to-output (6.42 to 6.60 ns at
