@@ -2,44 +2,44 @@ Weser-RX interface
 ==================
 
 This document specifies what is seen at the ports and registers of ``weser_rx``. The
-processing behind them is specified in :doc:`plan`.
+processing behind them is specified in the specification (``doc/plan.rst``).
 
 Ports
 -----
 
-====================  ===  =====  ====  ======================================================
-port                  dir  width  clock function
-====================  ===  =====  ====  ======================================================
-``clk``               in   1            core clock, 115 MHz
-``rst_n``             in   1            core reset, active low, asynchronous assertion
-``s_axis_tdata``      in   32     clk   I in [11:0], Q in [27:16], two's complement
-``s_axis_tuser``      in   4      clk   branch in [3], carrier 0 to 5 in [2:0]
-``s_axis_tlast``      in   1      clk   last sample (509) of the frame on that stream
-``s_axis_tvalid``     in   1      clk   sample valid
-``s_axis_tready``     out  1      clk   slice accepts a sample
-``m_axis_tdata``      out  16     clk   soft bits of one symbol: first bit [7:0], second [15:8]
-``m_axis_tuser``      out  12     clk   erased [11], carrier [10:8], burst symbol [7:0]
-``m_axis_tlast``      out  1      clk   last beat of a carrier's burst
-``m_axis_tvalid``     out  1      clk   beat valid
-``m_axis_tready``     in   1      clk   decoder accepts a beat
-``irq``               out  1      clk   error-record interrupt, active high, level
-``pclk``              in   1            APB clock, 50 MHz, asynchronous to ``clk``
-``presetn``           in   1            APB reset, active low, asynchronous assertion
-``paddr``             in   12     pclk  byte address; [1:0] are ignored
-``psel``              in   1      pclk  APB4 select
-``penable``           in   1      pclk  APB4 enable
-``pwrite``            in   1      pclk  write
-``pwdata``            in   32     pclk  write data
-``pstrb``             in   4      pclk  byte strobes of a write
-``pprot``             in   3      pclk  ignored
-``prdata``            out  32     pclk  read data, valid with ``pready``
-``pready``            out  1      pclk  transfer ends
-``pslverr``           out  1      pclk  transfer failed (core in reset), valid with ``pready``
-``scan_en``           in   1            scan shift enable, 0 in functional mode
-``test_mode``         in   1            test mode, 0 in functional mode
-``scan_in``           in   8            scan chain inputs, chains 0 to 6 on ``clk``, 7 on ``pclk``
-``scan_out``          out  8            scan chain outputs, tied low in the RTL
-====================  ===  =====  ====  ======================================================
+====================  ===  =====  =====  ======================================================
+port                  dir  width  clock  function
+====================  ===  =====  =====  ======================================================
+``clk``               in   1             core clock, 115 MHz
+``rst_n``             in   1             core reset, active low, asynchronous assertion
+``s_axis_tdata``      in   32     clk    I in [11:0], Q in [27:16], two's complement
+``s_axis_tuser``      in   4      clk    branch in [3], carrier 0 to 5 in [2:0]
+``s_axis_tlast``      in   1      clk    last sample (509) of the frame on that stream
+``s_axis_tvalid``     in   1      clk    sample valid
+``s_axis_tready``     out  1      clk    slice accepts a sample
+``m_axis_tdata``      out  16     clk    soft bits of one symbol: first bit [7:0], second [15:8]
+``m_axis_tuser``      out  12     clk    erased [11], carrier [10:8], burst symbol [7:0]
+``m_axis_tlast``      out  1      clk    last beat of a carrier's burst
+``m_axis_tvalid``     out  1      clk    beat valid
+``m_axis_tready``     in   1      clk    decoder accepts a beat
+``irq``               out  1      clk    error-record interrupt, active high, level
+``pclk``              in   1             APB clock, 50 MHz, asynchronous to ``clk``
+``presetn``           in   1             APB reset, active low, asynchronous assertion
+``paddr``             in   12     pclk   byte address; [1:0] are ignored
+``psel``              in   1      pclk   APB4 select
+``penable``           in   1      pclk   APB4 enable
+``pwrite``            in   1      pclk   write
+``pwdata``            in   32     pclk   write data
+``pstrb``             in   4      pclk   byte strobes of a write
+``pprot``             in   3      pclk   ignored
+``prdata``            out  32     pclk   read data, valid with ``pready``
+``pready``            out  1      pclk   transfer ends
+``pslverr``           out  1      pclk   transfer failed (core in reset), valid with ``pready``
+``scan_en``           in   1             scan shift enable, 0 in functional mode
+``test_mode``         in   1             test mode, 0 in functional mode
+``scan_in``           in   8             scan chain inputs, chains 0 to 6 on ``clk``, 7 on ``pclk``
+``scan_out``          out  8             scan chain outputs, tied low in the RTL
+====================  ===  =====  =====  ======================================================
 
 Both AXI4-Stream ports follow the AXI4-Stream handshake: a beat moves in a cycle where
 ``tvalid`` and ``tready`` are both high, and a valid beat holds its payload until it moves.

@@ -7,8 +7,9 @@ diversity branches, and passes soft bits to the channel decoder. The slice is ha
 one flat IHP SG13G2 block, ``weser_rx``, clocked at 115 MHz, with eight SRAM macros and
 about 32,000 placed cells.
 
-The ports and registers are specified in :doc:`interface`. The review of this plan is kept
-in :doc:`design_review`. Integration notes for the chip are in :doc:`integration`.
+The ports and registers are specified in ``doc/interface.rst``. The review of this plan is
+kept in ``doc/design_review.rst``, and the integration notes for the chip are in
+``doc/integration.rst``.
 
 Every number in this document that the reference model uses is given once, here. The model
 (``model/``) and the RTL must agree bit for bit on every soft bit, flag and record field.
@@ -60,7 +61,7 @@ to output is 0.4585.
 
 For sample ``n >= 16`` of a frame the filter forms, separately for I and Q,
 
-.. code-block:: none
+::
 
    acc  = sum over k = 0..16 of h[k] * x[n - k]
    y(n - 8) = sat10((acc + 2048) >> 12)
@@ -213,7 +214,7 @@ rotated by ``-q_m * pi/4``. Rotations by multiples of pi/2 are exact. Rotations 
 ``q_m`` multiply by ``(1 - j)``, ``(-1 - j)``, ``(-1 + j)`` or ``(1 + j)`` (``q_m`` = 1,
 3, 5, 7) and are summed apart as ``A_odd``, then scaled by ``K = 181/256``:
 
-.. code-block:: none
+::
 
    C_b(t) = A_even + ((A_odd * 181 + 128) >> 8)      (I and Q separately)
    M(t)   = sum over b of C_bI(t)^2 + C_bQ(t)^2
@@ -228,7 +229,7 @@ Frequency. At ``t*`` the correlator forms ``C1_b`` over ``m`` = 0 to 4 and ``C2_
 ``m`` = 6 to 10 in the same way, and ``P = sum over b of C2_b * conj(C1_b)``. The
 frequency word is
 
-.. code-block:: none
+::
 
    a      = angle(P) as a signed 16-bit value (65536 units per turn)
    omega  = (a * 2731 + 16384) >> 15          (rotation per half symbol, a / 12)
@@ -242,11 +243,11 @@ otherwise at 0. Then for ``i`` = 0 to 13, with ``a_i`` from the table below, if
 ``Y >= 0``: ``X, Y = X + (Y >> i), Y - (X >> i)`` and ``z += a_i``; else
 ``X, Y = X - (Y >> i), Y + (X >> i)`` and ``z -= a_i``. The angle is ``z mod 65536``.
 
-====  ====  ====  ====  ===  ===  ===  ==  ==  ==  ==  ==  ==  ==
-a_0   a_1   a_2   a_3   a_4  a_5  a_6  a_7 a_8 a_9 a10 a11 a12 a13
-====  ====  ====  ====  ===  ===  ===  ==  ==  ==  ==  ==  ==  ==
-8192  4836  2555  1297  651  326  163  81  41  20  10  5   3   1
-====  ====  ====  ====  ===  ===  ===  ==  ==  ==  ==  ==  ==  ==
+=====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+a_0    a_1    a_2    a_3    a_4    a_5    a_6    a_7    a_8    a_9    a_10   a_11   a_12   a_13
+=====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+8192   4836   2555   1297   651    326    163    81     41     20     10     5      3      1
+=====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
 
 The correlator writes ``t*``, ``omega``, ``theta0_0`` and ``theta0_1`` to word 0 of the
 carrier's block in the state memory and sets the carrier's ``timing_valid`` flag for the
@@ -268,7 +269,7 @@ state, runs a backward pass and a forward pass, and writes the taps back.
 
 Derotation. Each sample of branch ``b`` is rotated by the angle
 
-.. code-block:: none
+::
 
    theta_b(n) = (theta0_b - (n - n_ref) * (4096 + omega)) mod 65536,   n_ref = 256 + t*
 
@@ -277,7 +278,7 @@ phase. Burst symbol 115 (the midamble's centre) lies at ``n_ref``. The rotation 
 64-entry table with index ``i = ((theta + 512) >> 10) mod 64``,
 ``cos_i = floor(511 cos(2 pi i / 64) + 0.5)`` and ``sin_i`` likewise:
 
-.. code-block:: none
+::
 
    r_I = sat10((x_I * cos_i - x_Q * sin_i + 256) >> 9)
    r_Q = sat10((x_I * sin_i + x_Q * cos_i + 256) >> 9)
@@ -298,7 +299,7 @@ to ``n_0 / 2 - 1``.
 
 Feedforward sum. Feedforward taps ``w`` are 16-bit complex values with 8192 = 1.0.
 
-.. code-block:: none
+::
 
    f(k) = sat12((sum over b, j of w_bj * r_b[.] + 4096) >> 13)     (complex, I and Q)
 
@@ -306,7 +307,7 @@ Decision loop. Feedback taps ``b1`` and ``b2`` are 12-bit complex values in the 
 ``f``. A decision ``d`` is ``(+-1, +-1)``, and ``d(k-1)``, ``d(k-2)`` are the decisions of
 the previous two symbols in processing order. With ``b * d = (bI dI - bQ dQ, bI dQ + bQ dI)``:
 
-.. code-block:: none
+::
 
    y(k)    = sat12(f(k) + b2 * d(k-2) + b1 * d(k-1))
    d(k)    = (y_I(k) >= 0 ? +1 : -1,  y_Q(k) >= 0 ? +1 : -1)
@@ -324,7 +325,7 @@ decision loop: one cycle, with no timing exception.
 
 LMS ring. Sign-error LMS updates every tap after each symbol:
 
-.. code-block:: none
+::
 
    w_bj += (u + 2^(m-1)) >> m,    u = s * conj(r_b[.]) = (sI rI + sQ rQ,  sQ rI - sI rQ)
    b_i  += g * v,                  v = s * conj(d(k-i))  = (sI dI + sQ dQ,  sQ dI - sI dQ)
@@ -418,7 +419,7 @@ Soft demapper
 The demapper ``demap`` detects each symbol differentially from two consecutive values of
 ``y`` (the slicer input):
 
-.. code-block:: none
+::
 
    p  = y(k) * conj(y(k-1))
    p' = p * (1 + j)
@@ -589,7 +590,7 @@ The core's sides are rounded up to the placement grid, so the die's width is 1.5
 its height and the utilization at the floorplan is 53.00%. Clock tree, repair and port
 buffers raise it to about 55% after routing.
 
-.. code-block:: none
+::
 
     north +-------------------+-----------+-------------------+
           | buf0 (p0,b0) R0   |           | buf2 (p1,b0) R0   |

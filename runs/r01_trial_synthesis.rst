@@ -27,7 +27,7 @@ cells. The design was neither padded nor cut.
 
 Worst placed paths at ``FF_TAPS`` = 2, all in the engine and all met:
 
-.. code-block:: none
+::
 
    0.315  u_eq.u_derotator.window_q[261]      -> u_eq.u_ring.ring_product_common[56]
    0.321  u_eq.u_derotator.select_angle_q[6]  -> u_eq.u_derotator.window_q[32]
