@@ -111,10 +111,13 @@ $(FLOW)/$(TOP).png: $(FLOW)/5_place.odb flow/picture.tcl
 	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(FLOW)/picture.log 2>&1 || { tail -20 $(FLOW)/picture.log; exit 1; }
 
 # picture of the routed design
+# wiring and fill are left out, the cells coloured by unit and the macros named by role
+PYTHON_EXE ?= python3
 final-picture: $(FLOW)/$(TOP)_final.png
-$(FLOW)/$(TOP)_final.png: $(FLOW)/8_final.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW)/8_final.def PICTURE_PNG=$@ PICTURE_WIDTH=640 \
-	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(FLOW)/final_picture.log 2>&1 || { tail -20 $(FLOW)/final_picture.log; exit 1; }
+$(FLOW)/$(TOP)_final.png: $(FLOW)/8_final.odb scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW)/8_final.def $@ 800 > $(FLOW)/final_picture.log 2>&1 \
+	  || { tail -20 $(FLOW)/final_picture.log; exit 1; }
+	@cat $(FLOW)/final_picture.log
 
 # checks
 # the floorplan check reads the netlist as it entered placement and the placed design
@@ -123,9 +126,12 @@ check-floorplan: $(FLOW)/5_place.odb
 	  FLOW_OUT=$(FLOW) CHECK_FLOORPLAN_DEF=$(FLOW)/3_scan.def CHECK_PLACED_DEF=$(FLOW)/5_place.def)
 
 # the decision loop and lms ring of a design, the placed one unless named
+# a routed design is timed on the slow corner's parasitics from the last sign-off run, and fails without them
 LOOP_DESIGN ?= $(FLOW)/5_place.odb
+LOOP_SPEF ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))/parasitics/slow_1p08V_125C.spef
 loop-report: $(LOOP_DESIGN)
-	@$(call route_check,scripts/loop_report.tcl,$(FLOW)/loop_report.log,FLOW_OUT=$(FLOW) LOOP_DESIGN=$(LOOP_DESIGN))
+	@$(call route_check,scripts/loop_report.tcl,$(FLOW)/loop_report.log,\
+	  FLOW_OUT=$(FLOW) LOOP_DESIGN=$(LOOP_DESIGN) LOOP_SPEF=$(LOOP_SPEF))
 
 # equivalence with the RTL
 .PHONY: equiv equiv-synth
@@ -134,7 +140,7 @@ equiv: $(FLOW)/5_place.odb
 equiv-synth: $(FLOW)/synth/$(TOP).v
 	@$(call equivalence,$(FLOW)/synth/$(TOP).v,$(FLOW)/equiv/synth)
 
-# insertion delay, skew and utilization of a design with its tree, the final one unless named
+# insertion delay, skew and utilization of a design with its tree, the final one unless named, and its flops by gating domain
 CLOCK_DESIGN ?= $(FLOW)/8_final.odb
 clock-report: $(CLOCK_DESIGN)
 	@$(call route_check,scripts/clock_report.tcl,$(FLOW)/clock_report.log,FLOW_OUT=$(FLOW) CLOCK_DESIGN=$(CLOCK_DESIGN))

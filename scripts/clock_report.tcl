@@ -72,5 +72,67 @@ set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 puts [format "utilization %.2f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
   [expr {100 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $core_area]
 
+# flops by gating domain
+# each free clock and each clock gate's output is followed through buffers and inverters to the pins that it clocks
+set flops {}
+foreach inst [all_registers -edge_triggered -cells] {
+  set inst [sta::sta_to_db_inst $inst]
+  if {![[$inst getMaster] isBlock]} {
+    dict set flops $inst 1
+  }
+}
+set roots {}
+foreach clock {clk pclk} {
+  lappend roots [list $clock $clock [[$block findBTerm $clock] getNet]]
+}
+set domains {}
+set counted 0
+set strays {}
+while {[llength $roots]} {
+  set roots [lassign $roots root]
+  lassign $root domain clock net
+  set flop_count 0
+  set macro_count 0
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } elseif {[$master getName] eq $clock_gate_cell && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend roots [list [$inst getName] $clock [[$inst findITerm GCLK] getNet]]
+      } elseif {[$master isBlock]} {
+        incr macro_count
+      } elseif {[dict exists $flops $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+        incr flop_count
+      } else {
+        lappend strays "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  lappend domains [list $domain $clock $flop_count $macro_count]
+  incr counted $flop_count
+}
+puts ""
+puts [format "%-28s %-6s %7s %7s" domain clock flops macros]
+foreach domain [concat [lrange $domains 0 1] [lsort -index 0 [lrange $domains 2 end]]] {
+  puts [format "%-28s %-6s %7d %7d" {*}$domain]
+}
+puts [format "%-28s %-6s %7d" total "" $counted]
+if {$counted != [dict size $flops]} {
+  puts "FAIL: $counted flops reached from clk, pclk and the clock gates, of [dict size $flops] in the design"
+  incr failed
+}
+if {[llength $strays]} {
+  puts "clock report: clock pins reached other than through buffers and gates: [lrange $strays 0 4]"
+}
+
 puts "clock report: $measured corners measured, $failed limits missed"
 exit [expr {$failed > 0 || $measured < [llength $corners]}]

@@ -1,13 +1,26 @@
-set ::env(FLOW_FROM) $::env(LOOP_DESIGN)
-source [file join [file dirname [info script]] .. flow setup.tcl]
-set block [ord::get_db_block]
+source [file join [file dirname [info script]] .. flow settings.tcl]
+set design $::env(LOOP_DESIGN)
 
-# clocks and parasitics
-# a design with its clock tree is timed on propagated clocks, and a routed one on extracted wires
-if {[$block findInst clk_trunk_buffer_0] ne "NULL"} {
-  set ::clock_tree_built 1
-  read_sdc $flow_sdc
+# sign-off's slow corner
+# the sign-off times cells with the flow platform's Liberty (revision 0.1.3), and so does the report
+# the kit's revision 0.1.4, which the flow reads, has pin capacitance ranges and leaves the lms ring 0.33 ns less slack
+set corner slow_1p08V_125C
+set corner_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$corner.lib
+read_liberty $corner_lib
+foreach macro $macro_masters {
+  read_liberty $kit_refs/sg13g2_sram/lib/${macro}_$macro_lib_corner(slow).lib
 }
+read_db $design
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# constraints
+# a design with its clock tree is timed on propagated clocks
+set ::clock_tree_built [expr {[$block findInst clk_trunk_buffer_0] ne "NULL"}]
+read_sdc $flow_sdc
+
+# parasitics
+# a routed layout takes the sign-off's own extraction at this corner (maximum rc), never an estimate
 set routed 0
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -16,10 +29,85 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
-  extract_parasitics -for_timing -ext_model_file $extraction_rules
+  set spef [expr {[info exists ::env(LOOP_SPEF)] ? $::env(LOOP_SPEF) : ""}]
+  if {$spef eq "" || ![file exists $spef]} {
+    puts "loop report: $design is routed and the sign-off's parasitics '$spef' are missing; run the sign-off first"
+    exit 1
+  }
+  if {[file mtime $spef] < [file mtime $design]} {
+    puts "loop report: $spef is older than $design"
+    exit 1
+  }
+  read_spef $spef
+
+  # every driver with a load must be annotated, so that a file of another layout cannot pass
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  set bare {}
+  foreach line [lrange [split [string trim $annotation] \n] 1 end-1] {
+    set name [string trim $line]
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+      lappend bare $name
+    }
+  }
+  if {[llength $bare]} {
+    puts "loop report: $spef leaves [llength $bare] loaded drivers of $design without parasitics, first [lindex $bare 0]"
+    exit 1
+  }
+  set parasitics "extracted, $spef"
 } else {
+  # the flow's wire values, taken from the kit as the flow takes them
+  set rc_file [open $kit_rc]
+  foreach line [split [read $rc_file] \n] {
+    if {[regexp {^\s*dict set ::env\(LAYERS_RC\) "\*" (\S+) (res|cap) (\S+)} $line -> layer kind value]} {
+      dict set layer_rc $layer $kind $value
+    }
+    if {[regexp {^\s*dict set ::env\(VIAS_R\) "\*" (\S+) res (\S+)} $line -> via value]} {
+      dict set via_rc $via $value
+    }
+  }
+  close $rc_file
+  dict for {layer values} $layer_rc {
+    set_layer_rc -layer $layer -resistance [dict get $values res] -capacitance [dict get $values cap]
+  }
+  dict for {via value} $via_rc {
+    if {[[ord::get_db_tech] findLayer $via] ne "NULL"} {
+      set_layer_rc -via $via -resistance $value
+    }
+  }
+  foreach {use layers} {signal {Metal2 Metal3 Metal4} clock {Metal4 Metal5}} {
+    set res 0.0
+    set cap 0.0
+    foreach layer $layers {
+      set res [expr {$res + [dict get $layer_rc $layer res] / [llength $layers]}]
+      set cap [expr {$cap + [dict get $layer_rc $layer cap] / [llength $layers]}]
+    }
+    set_wire_rc -$use -resistance $res -capacitance $cap
+  }
   estimate_parasitics -placement
+  set parasitics "estimated from placement"
 }
+
+# conditions as the timer holds them
+close [file tempfile sdc_copy loop_report.sdc]
+write_sdc $sdc_copy
+set sdc_file [open $sdc_copy]
+set sdc_text [read $sdc_file]
+close $sdc_file
+file delete $sdc_copy
+set derates [lmap {line options} [regexp -all -inline -line {^set_timing_derate (.*)$} $sdc_text] { set options }]
+set uncertainty [lindex [regexp -inline -line {^set_clock_uncertainty -setup (\S+) clk$} $sdc_text] 1]
+set clocks [expr {[get_property [get_clocks clk] is_propagated] ? "propagated" : "ideal"}]
+puts "corner       $corner, [file tail $corner_lib] of the flow platform as the sign-off reads it"
+puts "derate       [expr {[llength $derates] ? [join $derates {, }] : "none"}]"
+puts "uncertainty  setup $uncertainty ns on clk"
+puts "clocks       $clocks"
+puts "parasitics   $parasitics"
+puts ""
 
 puts [format "%-14s %6s %12s %16s  %s" set cells "slack (ns)" "span (um)" "worst path"]
 set missing 0
@@ -36,7 +124,7 @@ foreach {name pattern} [list "decision loop" $loop_cells "lms ring" $ring_cells]
     continue
   }
   set cells [lmap inst $insts { sta::db_inst_to_sta $inst }]
-  set paths [find_timing_paths -from $cells -to $cells -path_delay max -scenes slow -group_path_count 1 -sort_by_slack]
+  set paths [find_timing_paths -from $cells -to $cells -path_delay max -group_path_count 1 -sort_by_slack]
   if {![llength $paths]} {
     puts "loop report: no timed path among the [llength $insts] cells of the $name"
     incr missing
@@ -50,12 +138,13 @@ foreach {name pattern} [list "decision loop" $loop_cells "lms ring" $ring_cells]
   set y1 -Inf
   foreach inst $insts {
     set box [$inst getBBox]
-    set x0 [expr {min($x0, [microns [$box xMin]])}]
-    set y0 [expr {min($y0, [microns [$box yMin]])}]
-    set x1 [expr {max($x1, [microns [$box xMax]])}]
-    set y1 [expr {max($y1, [microns [$box yMax]])}]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
   }
   puts [format "%-14s %6d %12.3f %7.0f x %-6.0f  %s to %s" $name [llength $insts] [get_property $worst slack] \
-    [expr {$x1 - $x0}] [expr {$y1 - $y0}] [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+    [expr {double($x1 - $x0) / $dbu}] [expr {double($y1 - $y0) / $dbu}] \
+    [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
 }
 exit [expr {$missing > 0}]
