@@ -85,24 +85,30 @@ final: $(FLOW)/8_final.odb
 gds: $(FLOW)/$(TOP).gds
 
 # hand-off views
-# each corner's timing model and parasitics are written in a session of their own, the abstract and constraints in one more
+# the abstract, netlists and parasitics come from one session, each mode's constraints and each corner's timing model
+# from one of its own on those parasitics
+# the kit has one extraction model, so one SPEF serves every corner
 VIEWS := $(FLOW)/views
 VIEW_CORNERS := slow typical fast
-VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.lef .sdc .v .gds) \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef)
+VIEW_MODES := func shift
+VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.lef .v _pg.v .spef .gds) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(TOP)_$(mode).sdc) $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
 views: $(VIEW_FILES)
-$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).sdc &: $(FLOW)/8_final.odb flow/views.tcl $(FLOW_COMMON)
+$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_pg.v $(VIEWS)/$(TOP).spef &: $(FLOW)/8_final.odb flow/views.tcl flow/settings.tcl
 	@mkdir -p $(VIEWS)
-	$(call route_script,flow/views.tcl,$(VIEWS)/block.log,FLOW_FROM=$(FLOW)/8_final.odb VIEWS_OUT=$(VIEWS))
-$(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(FLOW)/8_final.odb flow/views.tcl $(FLOW_COMMON)
-	@mkdir -p $(VIEWS)
-	$(call route_script,flow/views.tcl,$(VIEWS)/$*.log,FLOW_FROM=$(FLOW)/8_final.odb VIEWS_OUT=$(VIEWS) VIEWS_CORNER=$*)
-$(VIEWS)/$(TOP).v: $(FLOW)/8_final.odb
-	@mkdir -p $(VIEWS)
-	cp $(FLOW)/8_final.v $@
+	$(call route_script,flow/views.tcl,$(VIEWS)/block.log,FLOW_FROM=$(FLOW)/8_final.odb VIEWS_OUT=$(VIEWS) VIEWS_STEP=block)
+$(foreach mode,$(VIEW_MODES),$(VIEWS)/$(TOP)_$(mode).sdc): $(VIEWS)/$(TOP)_%.sdc: $(VIEWS)/$(TOP).spef flow/views.tcl $(FLOW_COMMON)
+	$(call route_script,flow/views.tcl,$(VIEWS)/$*.log,FLOW_FROM=$(FLOW)/8_final.odb VIEWS_OUT=$(VIEWS) VIEWS_STEP=$*)
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib): $(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP).spef flow/views.tcl $(FLOW_COMMON)
+	$(call route_script,flow/views.tcl,$(VIEWS)/$*.log,FLOW_FROM=$(FLOW)/8_final.odb VIEWS_OUT=$(VIEWS) VIEWS_STEP=$*)
 $(VIEWS)/$(TOP).gds: $(FLOW)/$(TOP).gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
+
+# the views read as the chip reads them, each against what the block promises
+.PHONY: read-views
+read-views: $(VIEW_FILES)
+	python3 scripts/read_views.py $(VIEWS)
 
 # picture of the placed design
 picture: $(FLOW)/$(TOP).png
@@ -181,7 +187,7 @@ early: $(FLOW)/5_place.odb
 # sign-off: the layout to GDS and views, the sign-off command, and the project's own checks on the final design
 # the loop report then reads the routed database, and SIGNOFF_OPTIONS can narrow the command, as in --only slack
 SIGNOFF_OPTIONS ?=
-SIGNOFF_STEPS ?= gds views signoff-run scan-sim x-check clock-report loop-report check-floorplan
+SIGNOFF_STEPS ?= gds views read-views signoff-run scan-sim x-check clock-report loop-report check-floorplan
 .PHONY: signoff signoff-run
 signoff:
 	@LOOP_DESIGN=$(FLOW)/8_final.odb scripts/run_steps.sh $(SIGNOFF_STEPS)

@@ -58,3 +58,35 @@ Scan
 Eight scan chains run from ``scan_in[N]`` to ``scan_out[N]``: chains 0 to 6 on ``clk`` and
 chain 7 on ``pclk``. Shift at 25 MHz with ``scan_en`` and ``test_mode`` high. In
 functional mode both must be held low.
+
+Hand-off views
+--------------
+
+``make views`` writes the views into ``build/flow/views`` from the routed database, and
+``make read-views`` reads them back against the block's limits.
+
+==================================================  ===============================================
+file                                                content
+==================================================  ===============================================
+``weser_rx.gds``                                    layout with the kit's cells and SRAMs merged
+``weser_rx.lef``                                    abstract: outline, signal pins, supply straps on
+                                                    TopMetal1, obstructions on Metal1 to TopMetal1
+                                                    outside the pins
+``weser_rx_slow.lib``, ``_typical``, ``_fast``      timing model of the functional mode at each
+                                                    corner, with the die's area and the leakage
+``weser_rx.v``                                      netlist without supplies, for integration
+``weser_rx_pg.v``                                   netlist with ``VDD`` and ``VSS``, for LVS
+``weser_rx.spef``                                   parasitics, for every corner
+``weser_rx_func.sdc``, ``weser_rx_shift.sdc``       clocks, port budgets and boundary exceptions of
+                                                    each mode
+==================================================  ===============================================
+
+The kit has one extraction model, so one SPEF serves all three corners. The port delays in
+the constraints count from the clock pin of a reference register whose arrival is nearest
+the mean of the block's registers, and each file states that mean for every corner. The
+timing models count from the ``clk`` and ``pclk`` pins and give the earliest and latest
+insertion delay as clock tree paths. Neither carries the block's drivers or loads, since the
+chip's own replace them. The constraints keep only exceptions at the ports, so the crossings
+between ``clk`` and ``pclk`` inside the block are bounded by the block's own constraints
+(``constraints/``) and not by these files. The models are written in functional mode only, so
+scan shift at the chip is timed flat, on the netlist and the SPEF.
