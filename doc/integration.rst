@@ -52,6 +52,15 @@ TopMetal2, which the block leaves free. Signals stay on Metal1 to Metal5. The st
 drop limit of 3% per rail is the block's share of the chip's budget, with the chip's grid
 counted up to the TopMetal1 pins.
 
+Over the block the chip's TopMetal2 straps must run horizontally, VDD and VSS alternating,
+at least 15 um wide and at most 100 um apart for each net, and join every TopMetal1 strap of
+their own net with TopVia2 where they cross. The block's IR sign-off feeds it at exactly
+these crossings, with VSS straps centred at multiples of 100 um from the block's origin and
+VDD straps 50 um above them. At this pitch a TopMetal1 strap drops about 0.3 mV between two
+feed points at the block's peak current density, and 15 um straps every 50 um cover 30% of
+TopMetal2, above the layer's 25% minimum density, while leaving 35 um gaps for the chip's
+own wiring.
+
 Scan
 ----
 

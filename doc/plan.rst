@@ -612,10 +612,99 @@ by the west pins. ``clk`` enters within 20 um of the southwest corner, and a bal
 trunk takes it to the die centre, where the tree starts. The core clock's insertion delay
 must stay within 2.7 ns and its skew within 0.6 ns.
 
-The power grid has Metal1 rails, Metal5 straps (horizontal) across the macros' Metal4
-supply pins, and TopMetal1 straps (vertical) that carry the block's supply pins. Signals
-use Metal1 to Metal5. TopMetal2 belongs to the chip. Static IR drop must stay within 3% per
-rail.
+Power grid
+----------
+
+The grid has Metal1 rails along the rows, TopMetal1 straps (vertical) that carry the block's
+supply pins, and Metal5 straps (horizontal) across the macros' upright Metal4 supply pins.
+Where a TopMetal1 strap crosses a rail of its own net, one via stack (Via1 to TopVia1)
+joins them, and the macro straps join the same TopMetal1 straps. Signals use Metal1
+to Metal5, and TopMetal2 belongs to the chip. Static IR drop must stay within 3% per rail,
+which is 36 mV at the 1.2 V of the sign-off's power corner (``typ_1p20V_25C``).
+
+=============  =========  =======  ========  ================================================
+part           layer      width    pitch     position
+=============  =========  =======  ========  ================================================
+rails          Metal1     0.44 um  one row   on the cells' supply pins
+core straps    TopMetal1  2.2 um   292.2 um  in VSS-VDD pairs, VSS centred 144.18 um from the
+                                             core's west edge, VDD 3.84 um east of it
+macro straps   Metal5     2.0 um   20.0 um   over each macro, from 5.0 um
+=============  =========  =======  ========  ================================================
+
+Current. The workload's power at sign-off is 21.09 mW, of which 4.69 mW is clock and
+4.36 mW macros, so each rail carries 17.6 mA on average, 13.9 mA of it in the standard
+cells. The peak is estimated from the clock gates. The equalizer, demapper, correlator and
+slot-read domains are enabled in 2.2%, 2.0%, 2.4% and 4.7% of the workload's cycles, and
+their cells (gated tree, flops and the logic that feeds them) average 1.2 mW together. With
+all four enabled in the same cycles they draw 45.6 mW, and the engine's two buffer reads a
+cycle add 15.8 mW (68.9 pJ a read). The peak is therefore about 80 mW, or 67 mA, 3.8 times
+the average. The current is not spread evenly. The densest 75.6 um square of cells draws
+57 mW/mm2 on the workload (the matched filter's flops, by the west edge) and 107 mW/mm2 at
+the peak (in the engine). The grid is sized for 107 mW/mm2, or 89 mA/mm2, anywhere in the core.
+
+The sheet resistances and DC current limits are the kit's technology LEF. The LEF gives one
+limit for each cut layer, which is taken as the current of one cut.
+
+=======================  ================  =============
+layer                    sheet resistance  current limit
+=======================  ================  =============
+Metal1                   0.135 ohm/sq      1 mA/um
+Metal2 to Metal5         0.103 ohm/sq      2 mA/um
+TopMetal1                0.021 ohm/sq      15 mA/um
+TopMetal2                0.0145 ohm/sq     16 mA/um
+Via1 to Via4             20 ohm a cut      0.4 mA a cut
+TopVia1                  4 ohm a cut       1.4 mA a cut
+TopVia2                  2.2 ohm a cut     10 mA a cut
+=======================  ================  =============
+
+Strap width. 2.2 um is the narrowest TopMetal1 strap that takes two TopVia1 cuts (0.42 um
+cuts 0.42 um apart, with 0.42 um of TopMetal1 round them), and it is wider than the 1.9 um
+that one TopVia2 cut from the chip needs. The stack under it has five cuts in each of Via1
+to Via4 and two TopVia1 cuts, 18 ohm in all. A wider strap would only widen every stack's
+pads on Metal2 to Metal5.
+
+Strap pitch. With a current density ``J`` and a pitch ``P`` between straps of one net, the
+path from a feed point on TopMetal1 to a cell has three drops in series:
+
+=================================  =====================  ==========================
+part                               drop                   at 292.2 um and 89 mA/mm2
+=================================  =====================  ==========================
+rail, fed from both ends           ``J h r P^2 / 8``      2.2 mV
+via stack                          ``J h P R``            3.5 mV
+strap between chip feed points     ``J P t p^2 / 8``      0.3 mV
+=================================  =====================  ==========================
+
+with ``h`` = 7.56 um of rows drawn by each rail, ``r`` = 0.307 ohm/um of rail, ``R`` =
+18 ohm a stack, ``t`` = 0.0095 ohm/um of strap and ``p`` = 100 um between the chip's
+TopMetal2 straps of one net (see the integration notes). The sum, 6.0 mV, is a sixth of the
+limit. At the same density a rail takes 0.10 mA into its stack from each side (22% of its
+limit), a stack 0.20 mA (10% in Via1 to Via4, 7% in TopVia1) and a strap at most 1.8 mA (6%).
+Drop and current would thus allow straps much farther apart. The pitch is bound by the
+macros instead: each needs two TopMetal1 straps of each net across it, so that its Metal5
+straps have two ways up. The filter memory is 596.48 um wide, which gives at most 298.2 um
+for any offset, and eight straps of each net over the 2,337.6 um core give 292.2 um. The
+grid script stops if a macro has fewer than two.
+
+Routing. The pads of a stack are 2.2 um wide on each of Metal2 to Metal5, and a column of
+them on every rail closes about five vertical tracks of Metal2 and of Metal4 over the height
+of the rows, and turns Metal3 and Metal5 wires aside at every rail. The kit flow's stock
+grid (2.2 um straps every 75.6 um) has 62 straps and 8,123 stacks, which close about 7% of
+the vertical tracks outside the macros. The 16 straps have 2,020 stacks and close about 2%.
+
+Offset. VSS and VDD straps run in pairs, 1.64 um apart (the TopMetal1 spacing), and each
+pair is centred in its 292.2 um slice of the core. A rail then runs half a pitch from the
+core edge to its first stack, which has the same drop as the middle of a span. With the
+nets interleaved at half a pitch, one net would run three quarters of a pitch at each edge,
+with 2.25 times that drop.
+
+No Metal5 layer sits between the rails and TopMetal1 in the core. Metal5 runs horizontally
+like the rails and never crosses them, so every rail would still need its own stack, and the
+Metal5 straps would take signal tracks as well. Metal5 carries power only over
+the macros, whose Metal4 supply pins it crosses.
+
+The sign-off's static analysis of the workload, fed as the integration notes require, gives
+3.12 mV (0.26%) on VDD and 2.42 mV (0.20%) on VSS, both at the west edge just below the
+filter memory. The worst current on the workload is 19% of the Metal1 limit, at a rail's stack.
 
 Timing budgets
 --------------

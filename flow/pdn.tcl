@@ -11,10 +11,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # cell rails and top straps
 # the block's supply pins are the TopMetal1 straps, which the chip's grid joins from TopMetal2
-lassign $top_strap width pitch offset
+# the rails go straight up to TopMetal1, since a Metal5 layer would run along them and save no via stack
+lassign $top_strap width pitch offset spacing
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width $width -pitch $pitch -offset $offset
+add_pdn_stripe -grid core -layer TopMetal1 -width $width -pitch $pitch -offset $offset -spacing $spacing
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # macro straps
@@ -28,5 +29,30 @@ add_pdn_connect -grid macros -layers {Metal5 TopMetal1}
 pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# top straps over the macros
+# every macro needs two full straps of each net, so that its Metal5 straps have a second way up
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set counts {}
+  foreach net_name {VDD VSS} {
+    set crossing 0
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne "TopMetal1"} continue
+        if {[$wire xMin] >= [$box xMin] && [$wire xMax] <= [$box xMax] && [$wire yMin] <= [$box yMin] && [$wire yMax] >= [$box yMax]} {
+          incr crossing
+        }
+      }
+    }
+    if {$crossing < 2} {
+      error "pdn: [$inst getName] is crossed by $crossing TopMetal1 straps of $net_name"
+    }
+    lappend counts "$crossing $net_name"
+  }
+  puts "pdn: [$inst getName] crossed by [join $counts { and }] straps"
+}
 
 save_stage 4_pdn

@@ -58,8 +58,9 @@ set chain_clocks {clk 7 pclk 1}
 set chain_ring 40.0
 
 # power grid
+# top straps in VSS-VDD pairs: width, pitch, offset of the VSS strap, gap to its VDD strap
 set rail_width 0.44
-set top_strap {2.2 75.6 13.6}
+set top_strap {2.2 292.2 144.18 1.64}
 set macro_strap {2.0 20.0 5.0}
 
 # placement
