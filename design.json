@@ -11,6 +11,7 @@
     "rtl/slot_wr.sv",
     "rtl/slot_port.sv",
     "rtl/cordic.sv",
+    "rtl/corr_mult.sv",
     "rtl/corr.sv",
     "rtl/eq_derotator.sv",
     "rtl/eq_ring.sv",

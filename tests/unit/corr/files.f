@@ -2,6 +2,7 @@ rtl/clk_gate.sv
 rtl/sram_512x64.sv
 rtl/slot_port.sv
 rtl/cordic.sv
+rtl/corr_mult.sv
 rtl/corr.sv
 tests/unit/slot_port/RM_IHPSG13_1P_512x64_c2_bm_bist.sv
 tests/unit/corr/sg13g2_slgcp_1.sv
