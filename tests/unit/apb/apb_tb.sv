@@ -56,6 +56,7 @@ module apb_tb;
   apb_bridge u_bridge (
     .pclk        (pclk),
     .apb_rst_n   (apb_rst_n),
+    .scan_en     (1'b0),
     .paddr       (paddr),
     .psel        (psel),
     .pwrite      (pwrite),

@@ -40,6 +40,7 @@ module err_bank_tb;
   regs #(.FF_TAPS(3)) u_regs (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (1'b0),
     .core_access      (core_access),
     .core_addr        (core_addr),
     .core_write       (core_write),

@@ -35,6 +35,7 @@ module mf_tb;
   mf u_mf (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tuser  (s_axis_tuser),
     .s_axis_tlast  (s_axis_tlast),

@@ -33,6 +33,7 @@ module slot_port_tb;
   slot_wr u_writer (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .sample_valid  (sample_valid),
     .sample_stream (sample_stream),
     .sample_index  (sample_index),

@@ -36,6 +36,7 @@ module slot_wr_tb;
   slot_wr u_slot_wr (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .sample_valid  (sample_valid),
     .sample_stream (sample_stream),
     .sample_index  (sample_index),
