@@ -3,8 +3,10 @@ Design review
 
 The plan was checked against the requirements by working concrete cases through it. Each
 finding below shows a failing case, the change made to the plan, and the test or run that
-covers it. R1 to R9 come from the first review of the architecture and S1 to S5 from a
-second reading of the plan. Run names refer to the testbench runs listed in
+covers it. R1 to R9 come from the first review of the architecture, S1 to S5 from a
+second reading of the plan, and F1 to F9 from a review of the frozen design (its
+constraints, flow scripts, floorplan, power grid, equivalence setup, RTL clocking and run
+records) after run R03. Run names refer to the testbench runs listed in
 ``tb/README.rst`` and to the project's own scripts.
 
 .. list-table::
@@ -121,3 +123,74 @@ second reading of the plan. Run names refer to the testbench runs listed in
        erased (``NO_TIMING``). Only the correlator writes timing and frequency.
      - ``backpressure`` with a hold long enough that the next frame's correlation is due
        during the drain.
+   * - F1
+     - The matched filter, slot writer, slot-port tags, sequencer control, registers,
+       error-record bank and APB bridge ran on the free clock with enable multiplexers,
+       2,112 flops in all, against clock gating throughout.
+     - high
+     - 37 more ``clk_gate`` instances, one level deep with ``scan_en`` as test enable,
+       each over a group that loads together. 197 flops stay on the free clocks, each
+       group with its reason in the plan.
+     - The clock report's table of flops by gating domain; every bench and unit run;
+       workload power, insertion delay and skew before and after (R05).
+   * - F2
+     - A dropped beat of carrier 6 or 7 indexed 12-entry stream and 6-entry carrier
+       arrays past their end, which gives X in simulation and any value in gates, so the
+       own equivalence job needed ``dont_care`` for every X of the RTL.
+     - high
+     - Every such read is guarded or reads a padded copy, with an assertion beside it.
+       The ``dont_care`` rule is removed from the job.
+     - The equivalence of the synthesized and placed netlists without the rule (CI);
+       the assertions in every bench run.
+   * - F3
+     - Synthesis kept 33 registers that were constant or equal to another only because
+       of the keep policy, among them six constant bits of the sequencer's event code.
+     - medium
+     - Constant and duplicated bits are removed from the RTL. The nine slot-port reader
+       tags that equal their pair's stay on purpose, with a comment.
+     - Synthesis with and without the policy (R05).
+   * - F4
+     - The core straps were the kit flow's defaults, 2.2 um every 75.6 um, not derived
+       from the block's current, drop, current limits or routing cost.
+     - medium
+     - The plan derives them. Drop and current allow wide spacing, so two straps of each
+       net over every macro set the pitch at 292.2 um in VSS-VDD pairs. Via stacks fall
+       from 8,123 to 2,020.
+     - The grid script's count of straps over each macro; the sign-off's grid, IR and
+       routing checks (R05).
+   * - F5
+     - The IR analysis fed VDD and VSS at the same points every 100 um, which no chip
+       TopMetal2 grid can provide.
+     - medium
+     - The feed points are the crossings of horizontal TopMetal2 straps, 15 um wide,
+       VDD and VSS alternating every 50 um, which the integration notes require of
+       the chip.
+     - The sign-off's IR check (R05).
+   * - F6
+     - The loop report gave the LMS ring +0.520 ns where the sign-off's worst setup slack
+       on the same path was +0.757 ns.
+     - medium
+     - The report read the kit's newer cell Liberty, whose pin capacitance ranges cost
+       0.33 ns, and the router's own extraction. It now reads the Liberty and parasitics
+       of the sign-off's slow corner and prints what it used.
+     - The loop report after the sign-off run agrees with its path to 1 ps on the R03
+       layout; R05.
+   * - F7
+     - The sign-off's RTL comparison left 802 compare points to random cycles, of which
+       24 were the correlator's product bits.
+     - medium
+     - The correlator's multiplier is written as a carry-save array that synthesis
+       keeps, and its product bits are proved. The other points lie in other units'
+       multipliers and ECC trees and stay on random cycles (open).
+     - The sign-off's RTL check (R05).
+   * - F8
+     - The run records named no path after routing.
+     - low
+     - The closing run's record lists the five worst setup and hold paths of each mode.
+     - R05.
+   * - F9
+     - The README's layout picture showed wiring over everything.
+     - low
+     - The picture hides the wiring, colours the cells by unit and names the macros by
+       role.
+     - ``make final-picture`` on the R05 layout.

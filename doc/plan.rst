@@ -535,9 +535,48 @@ scan path. Full scan covers every flop in eight chains: chains 0 to 6 on ``clk``
 7 on ``pclk``. No chain ends on a synchronizer's first stage. Until the chains are
 stitched, ``scan_out`` is tied low.
 
-Clock gates are ``clk_gate`` instances (``sg13g2_slgcp_1``), one level deep, each enabled
-by its unit's activity: the correlator, the buffer read path (correlator or drain), the
-engine and the demapper. No register sits behind two gates.
+Clock gates are ``clk_gate`` instances (``sg13g2_slgcp_1``), one level deep, fed by the free
+``clk`` or ``pclk``. ``scan_en`` is the test enable of every gate. Each register group that
+holds its value in most cycles sits behind a gate whose enable is the group's load condition,
+so the group has no enable multiplexers. A gate over flops with an asynchronous reset is also
+enabled while that reset is asserted. Those flops then clear at a clock edge as well, which a
+simulation that starts with the reset already low needs. The flop counts are those of the
+synthesized netlist at ``FF_TAPS`` = 2.
+
+=======================================  ==========================================  =====
+gates                                    registers and enable                        flops
+=======================================  ==========================================  =====
+``u_mf``, 8 gates                        input beat, counts, capture, pre-sum,       407
+                                         product, accumulator, tag and result, each
+                                         in its own phase window of the filter
+``u_slot_wr``, 16 gates                  first sample of each of the 12 streams,     400
+                                         write word, frame flags, window flags,
+                                         drain time-outs
+``u_rd_gate``                            both read paths of the six slot ports       1,056
+                                         with their tags, while the correlator or a
+                                         drain is active
+``u_corr.u_gate``                        correlator datapath and CORDIC              620
+``u_eq.u_clock_gate``                    derotator, ring and the sequencer's symbol  1,261
+                                         tags, while the engine runs
+``u_eq.u_sequencer``, 2 gates            sequencer control during a drain, timing    93
+                                         word at a carrier's load
+``u_demap.u_clock_gate``                 demapper pipeline and skid buffer           83
+``u_regs``, 4 gates                      frame, erasure and drain-maximum counts,    128
+                                         read data
+``u_regs.u_err_bank``, 5 gates           event queue, and each record on its own     587
+``u_apb``, 2 gates on ``pclk``           transfer address and data, read data        51
+=======================================  ==========================================  =====
+
+The 197 flops left on the free clocks are the reset synchronizers and the ``sync2`` stages,
+the handshake flops of the APB crossing, the filter's phase and step counters, the one-cycle
+request and event pulses of the slot writer and demapper, the drain-cycle and time counters
+that change every cycle, and the flops that form the gates' own enables. None of them is a
+group that holds its value for long.
+
+Indexed reads never leave their arrays. A beat of carrier 6 or 7, which the filter drops,
+leaves a stream number of 12 to 15 or a carrier of 6 or 7 in the pipeline, so every array
+read with such an index is either guarded (the read gives zero) or reads a copy padded to
+the index range. An assertion stands beside each guard.
 
 Units
 -----

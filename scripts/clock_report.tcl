@@ -121,11 +121,11 @@ while {[llength $roots]} {
   incr counted $flop_count
 }
 puts ""
-puts [format "%-28s %-6s %7s %7s" domain clock flops macros]
+puts [format "%-44s %-6s %7s %7s" domain clock flops macros]
 foreach domain [concat [lrange $domains 0 1] [lsort -index 0 [lrange $domains 2 end]]] {
-  puts [format "%-28s %-6s %7d %7d" {*}$domain]
+  puts [format "%-44s %-6s %7d %7d" {*}$domain]
 }
-puts [format "%-28s %-6s %7d" total "" $counted]
+puts [format "%-44s %-6s %7d" total "" $counted]
 if {$counted != [dict size $flops]} {
   puts "FAIL: $counted flops reached from clk, pclk and the clock gates, of [dict size $flops] in the design"
   incr failed
