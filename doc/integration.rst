@@ -32,10 +32,47 @@ for up to 50,000 cycles in a slot. Longer back-pressure erases bursts.
 Clocks and resets
 -----------------
 
-``clk`` comes from the chip's clock generator at the block's southwest corner. ``pclk`` is
-asynchronous. Each reset may be asserted at any time, alone or with the other, and is
-released synchronously inside. A reset of the APB side alone does not disturb the soft-bit
-stream. Software must expect ``pslverr`` on any access while the core is in reset.
+``clk`` (115 MHz) comes from the chip's clock generator at the block's southwest corner,
+and ``pclk`` (50 MHz) is asynchronous to it. Inside, ``clk`` reaches the registers about
+2.0 ns after its pin at the slow corner and ``pclk`` about 0.6 ns after its pin (the timing
+models give the earliest and latest arrival at each corner). Each reset is active low,
+may be asserted at any time, alone or with the other, and is released through a two-flop
+synchronizer in its own domain, so its release needs no timing at the chip beyond the bound
+of one core period that the constraints give. ``s_axis_tready`` rises two ``clk``
+edges after ``rst_n`` rises, each stream's samples count from its first ``s_axis_tlast``
+after that, and APB accesses succeed about 14 ``pclk`` cycles after the release. A reset of the APB side alone does not disturb the
+soft-bit stream. Software must expect ``pslverr`` on any access while the core is in reset.
+
+Pins and port budgets
+---------------------
+
+The abstract gives each pin's position. Sample inputs and ``s_axis_tready`` are on the west
+edge, soft bits and ``irq`` on the east edge, both on Metal3. APB, clocks, resets, scan and
+``test_mode`` are on the south edge on Metal2, with ``clk`` within 20 um of the southwest
+corner.
+
+The block was closed with these delays outside it, counted from the mean clock arrival at
+its registers, and with these drivers and loads. The chip must keep its own side within
+them.
+
+==========================================  ================  ==================================
+ports                                       outside delay     driver or load assumed
+==========================================  ================  ==================================
+``clk``, ``pclk``                                             ``sg13g2_buf_8``
+``s_axis_tdata``, ``_tuser``, ``_tlast``,   3.5 ns            ``sg13g2_buf_4``
+``_tvalid``
+``s_axis_tready``                           3.5 ns            10 fF
+``m_axis_tdata``, ``_tuser``, ``_tlast``,   4.8 ns            50 fF
+``_tvalid``
+``m_axis_tready``                           4.8 ns            ``sg13g2_buf_4``
+``irq``                                     4.3 ns            50 fF
+APB inputs                                  9.0 ns            ``sg13g2_buf_4``
+``prdata``, ``pready``, ``pslverr``         9.0 ns            20 fF
+``scan_in``, ``scan_out``                   30% of the chain  ``sg13g2_buf_4``, 20 fF
+                                            clock's period
+``rst_n``, ``presetn``                      one core period   ``sg13g2_buf_4``
+                                            at most
+==========================================  ================  ==================================
 
 Interrupt and error records
 ---------------------------
@@ -47,10 +84,12 @@ writing 1 to bit 0 of its ``status_i``. Corrected errors do not interrupt unless
 Power and layout
 ----------------
 
-The block's supply pins are TopMetal1 straps. The chip's grid connects to them from
-TopMetal2, which the block leaves free. Signals stay on Metal1 to Metal5. The static IR
-drop limit of 3% per rail is the block's share of the chip's budget, with the chip's grid
-counted up to the TopMetal1 pins.
+The block's supply pins are its TopMetal1 straps, 2.2 um wide in VSS-VDD pairs every
+292.2 um. The block uses Metal1 to TopMetal1 and leaves TopMetal2 free. The abstract
+obstructs Metal1 to TopMetal1 everywhere but at the pins, so the chip may route over the
+block on TopMetal2 only, between its own supply straps. The static IR drop limit of 3% per
+rail is the block's share of the chip's budget, counted from the TopVia2 feed points
+described below to the cells. The chip's drop up to those points comes on top.
 
 Over the block the chip's TopMetal2 straps must run horizontally, VDD and VSS alternating,
 at least 15 um wide and at most 100 um apart for each net, and join every TopMetal1 strap of
@@ -64,9 +103,12 @@ own wiring.
 Scan
 ----
 
-Eight scan chains run from ``scan_in[N]`` to ``scan_out[N]``: chains 0 to 6 on ``clk`` and
-chain 7 on ``pclk``. Shift at 25 MHz with ``scan_en`` and ``test_mode`` high. In
-functional mode both must be held low.
+Eight scan chains run from ``scan_in[N]`` to ``scan_out[N]``: chains 0 to 6 on ``clk``
+(about 690 flops each) and chain 7 on ``pclk``. Shift at 25 MHz with ``scan_en`` and
+``test_mode`` high. ``scan_en`` also opens every clock gate, and ``test_mode`` lets both
+resets through their synchronizers directly and disables the SRAMs. In functional mode both
+must be held low. Every chain ends on a flop with a reset, so ``scan_out`` is known after
+reset.
 
 Hand-off views
 --------------
@@ -99,3 +141,15 @@ chip's own replace them. The constraints keep only exceptions at the ports, so t
 between ``clk`` and ``pclk`` inside the block are bounded by the block's own constraints
 (``constraints/``) and not by these files. The models are written in functional mode only, so
 scan shift at the chip is timed flat, on the netlist and the SPEF.
+
+Not checked
+-----------
+
+The sign-off's DRC does not check the density rules, and fill is left to the chip. The
+inside of the kit's SRAMs is taken as their abstracts in DRC and LVS. The equivalence
+proofs hold ``scan_en`` and ``test_mode`` low, and with two clocks they do not look for
+glitches on clocks and resets or check the crossings, which the sign-off's crossing check
+and the testbench cover instead. The sign-off's comparison of the netlist with the RTL
+leaves some compare points in multipliers and ECC trees to random cycles (see the run
+records). The peak supply current is an estimate from the clock gates' duty, and no dynamic
+drop was analysed.

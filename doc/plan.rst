@@ -670,7 +670,7 @@ core straps    TopMetal1  2.2 um   292.2 um  in VSS-VDD pairs, VSS centred 144.1
 macro straps   Metal5     2.0 um   20.0 um   over each macro, from 5.0 um
 =============  =========  =======  ========  ================================================
 
-Current. The workload's power at sign-off is 21.09 mW, of which 4.69 mW is clock and
+Current. The workload's power in run R03 was 21.09 mW, of which 4.69 mW was clock and
 4.36 mW macros, so each rail carries 17.6 mA on average, 13.9 mA of it in the standard
 cells. The peak is estimated from the clock gates. The equalizer, demapper, correlator and
 slot-read domains are enabled in 2.2%, 2.0%, 2.4% and 4.7% of the workload's cycles, and
@@ -741,9 +741,10 @@ like the rails and never crosses them, so every rail would still need its own st
 Metal5 straps would take signal tracks as well. Metal5 carries power only over
 the macros, whose Metal4 supply pins it crosses.
 
-The sign-off's static analysis of the workload, fed as the integration notes require, gives
-3.12 mV (0.26%) on VDD and 2.42 mV (0.20%) on VSS, both at the west edge just below the
-filter memory. The worst current on the workload is 19% of the Metal1 limit, at a rail's stack.
+The clock gates of every held register group later halved the workload's power (10.92 mW
+in run R05), so the figures above bound the current with margin. In R05 the sign-off's
+static analysis of the workload, fed as the integration notes require, gives 2.28 mV
+(0.19%) on VDD and 2.25 mV (0.19%) on VSS, both at the west edge by the filter memory.
 
 Timing budgets
 --------------

@@ -15,9 +15,12 @@ r01 trial, FF_TAPS 3           placement  65,008    -0.19    -0.47    -0.58 i   
 r01 trial, FF_TAPS 4           placement  72,214    -0.40    -3.03    -0.59 i   n/a    n/a      n/a
 r02 first full pass            sign-off   59,726    +0.676   0        +0.090    0      0        834,771
 r03 capture flops at pins      sign-off   59,368    +0.757   0        +0.087    0      0        828,520
+r05 closing, gating, grid      sign-off   57,362    +0.667   0        +0.063    0      0        824,331
 =============================  =========  ========  =======  =======  ========  =====  =======  =========
 
 ``i``: ideal clocks and no hold repair, so not a finding. ``n/a``: the run did not reach
-that stage. The trial runs' placed figures for the design as it now stands (commit
-``e10461a``) are 58,060 placed cells, WNS +0.36 ns and TNS 0. ``runs/signoff.csv`` holds
-the figures of R03 that the sign-off command compares on later runs; the command wrote it.
+that stage. At placement the design of R05 gives WNS +0.30 ns and TNS 0 in
+the flow's own timing with ideal clocks. ``runs/signoff.csv`` holds
+the figures of R05 that the sign-off command compares on later runs; the command wrote it.
+R04 checked the project's own scripts and R06 read the hand-off views of R05's layout, so
+neither adds a row.

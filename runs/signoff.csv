@@ -1,15 +1,15 @@
 name,figure,value
 weser_rx,bench_slot_drain_cycles,1654
-weser_rx,cell_area_um2,828520
+weser_rx,cell_area_um2,824331
 weser_rx,core_area_um2,3.36656e+06
 weser_rx,die_area_um2,3.5987e+06
-weser_rx,excepted_endpoints,5908
+weser_rx,excepted_endpoints,5824
 weser_rx,exceptions,10
-weser_rx,hold_slack_ns,0.0869
+weser_rx,hold_slack_ns,0.063055
 weser_rx,max_delays_ns,8.695
 weser_rx,period_ns,8.695
-weser_rx,power_mw,21.0855
-weser_rx,setup_slack_ns,0.757179
-weser_rx,synth_cells,52386
-weser_rx,timed_endpoints,23453
-weser_rx,wire_length_um,3.1669e+06
+weser_rx,power_mw,10.9238
+weser_rx,setup_slack_ns,0.667378
+weser_rx,synth_cells,50246
+weser_rx,timed_endpoints,23408
+weser_rx,wire_length_um,3.11556e+06
