@@ -16,6 +16,7 @@ r01 trial, FF_TAPS 4           placement  72,214    -0.40    -3.03    -0.59 i   
 r02 first full pass            sign-off   59,726    +0.676   0        +0.090    0      0        834,771
 r03 capture flops at pins      sign-off   59,368    +0.757   0        +0.087    0      0        828,520
 r05 closing, gating, grid      sign-off   57,362    +0.667   0        +0.063    0      0        824,331
+r07 release 1.0                sign-off   57,362    +0.667   0        +0.063    0      0        824,331
 =============================  =========  ========  =======  =======  ========  =====  =======  =========
 
 ``i``: ideal clocks and no hold repair, so not a finding. ``n/a``: the run did not reach
