@@ -224,3 +224,20 @@ x-check:
 	@$(call gate_sim,tests/xcheck/files.f,$(GATE_NETLIST),reset_x_tb,$(SCANSIM_OUT)/ends.f) \
 	  > $(SCANSIM_OUT)/reset_x.log 2>&1 || { tail -20 $(SCANSIM_OUT)/reset_x.log; exit 1; }
 	@grep '^ID\|^scan_out' $(SCANSIM_OUT)/reset_x.log; grep '^X CHECK PASS' $(SCANSIM_OUT)/reset_x.log
+
+# release 1.1
+# the patches in eco/ applied to a copy of the tree, whose bench reads case files made there by the patched model
+ECO := build/eco
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_TREE := $(shell find rtl tb model tests -type f -not -path 'tests/cases/*' | sort) design.json scripts/eco_design.py
+$(ECO)/src.stamp: FORCE
+	$(call stamp,$(ECO_PATCHES) $(ECO_TREE),)
+$(ECO)/design.json: $(ECO)/src.stamp
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb model tests design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -t -N -F 0 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
+	cd $(ECO_SRC) && python3 tests/gen_cases.py --taps 2 > gen_cases.log 2>&1 || { tail -20 gen_cases.log; exit 1; }
+	python3 scripts/eco_design.py design.json $(ECO_SRC) --output $@
+.PHONY: eco-src
+eco-src: $(ECO)/design.json

@@ -76,7 +76,7 @@ General registers
 =======  ================  ======  ==============================================================
 offset   name              access  content (reset value)
 =======  ================  ======  ==============================================================
-0x000    ``ID``            RO      0x5752_0001
+0x000    ``ID``            RO      0x5752_0002
 0x004    ``CONFIG``        RO      ``FF_TAPS`` [2:0], number of error records [7:4] (4)
 0x008    ``STATUS``        RO      drain active [0], correlator active [1],
                                    ``taps_valid`` [13:8], ``timing_valid`` [21:16] (0)
@@ -85,10 +85,29 @@ offset   name              access  content (reset value)
 0x014    ``DRAIN_MAX``     RW      largest slot drain in cycles since cleared; any write clears (0)
 0x018    ``LOST``          RW      events lost (queue full or no record), saturates at 65,535;
                                    any write clears (0)
+0x01C    ``ERASED_LAST``   RO      carrier ``i`` erased in the last drain [i] for i = 0 to 5,
+                                   frame number of that drain [31:16] (0)
 =======  ================  ======  ==============================================================
+
+``ID`` holds 0x5752 in bits [31:16] and the release in bits [15:0]: 1 for release 1.0 and
+2 for release 1.1. ``ERASED_LAST`` exists from release 1.1; release 1.0 reads zero at its
+offset.
 
 The slot drain counts cycles from the handshake of the frame's last ``s_axis_tlast`` to the
 acceptance of the frame's last soft-bit beat.
+
+``ERASED_LAST`` describes the most recently completed drain. Bit ``i`` equals the erased
+flag (``m_axis_tuser[11]``) of carrier ``i``'s last beat in that drain. It is therefore set
+for the single beat of a carrier erased before its drain and for a 220-beat burst erased
+during its passes, and is 0 for a carrier that left no beat. Bits [31:16] hold bits [15:0]
+of ``FRAMES`` at the update, which is the number of that drain since the core reset and the
+frame number that the error records log. Bits [15:6] read zero.
+
+The register takes its new value at the same ``clk`` edge as ``DRAIN_MAX``: the edge that
+follows the handshake of the drain's last beat (carrier 5, ``m_axis_tlast`` high), so a
+core access one cycle after that handshake still reads the earlier value. A core reset
+clears it. A drain cut short by a core reset never updates it, so it reads zero until the
+next drain ends.
 
 Error-record bank
 ~~~~~~~~~~~~~~~~~
@@ -96,7 +115,7 @@ Error-record bank
 =======================  =====================  ======  =========================================
 offset                   name                   access  content (reset value)
 =======================  =====================  ======  =========================================
-0x100, 0x104             ``vendor_n_imp_id``    RO      low 0x5752_0001, high 0
+0x100, 0x104             ``vendor_n_imp_id``    RO      low 0x5752_0002 (as ``ID``), high 0
 0x108, 0x10C             ``bank_info``          RO      records [7:0] (4), layout version [15:8] (1)
 0x110, 0x114             ``valid_summary``      RO      record ``i`` valid in bit ``i`` (0)
 0x140 + 64i, +4          ``control_i``          RW      see below (0x0000_000D)
@@ -148,6 +167,15 @@ APB access while the bank has an event to log          the access is performed f
 write to ``DRAIN_MAX`` as a drain ends                 the clear is applied first, then the new
                                                        drain's figure
 write to ``LOST`` as an event is lost                  the clear is applied first, then the count
+read of ``ERASED_LAST`` in the cycle of its update     the read returns the value before the
+                                                       update; at the APB port a read that
+                                                       overlaps the update returns the whole
+                                                       earlier or the whole new word, never a mix
+core reset during a drain                              ``ERASED_LAST`` reads zero from the reset
+                                                       on, and the cut drain leaves it unchanged
+drain in which a buffer write erases a burst           the overrun carrier's bit is set, whether
+                                                       it leaves a single erased beat or a
+                                                       220-beat burst with the erased flag
 correlator and engine on the read path                 never at once: a carrier that becomes
                                                        ready during a drain is skipped, and a
                                                        drain waits until the correlator is idle
