@@ -88,27 +88,42 @@ gds: $(FLOW)/$(TOP).gds
 # the abstract, netlists and parasitics come from one session, each mode's constraints and each corner's timing model
 # from one of its own on those parasitics
 # the kit has one extraction model, so one SPEF serves every corner
-VIEWS := $(FLOW)/views
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
-VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.lef .v _pg.v .spef .gds) \
-  $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(TOP)_$(mode).sdc) $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
-views: $(VIEW_FILES)
-$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_pg.v $(VIEWS)/$(TOP).spef &: $(FLOW)/8_final.odb flow/views.tcl flow/settings.tcl
-	@mkdir -p $(VIEWS)
-	$(call route_script,flow/views.tcl,$(VIEWS)/block.log,FLOW_FROM=$(FLOW)/8_final.odb VIEWS_OUT=$(VIEWS) VIEWS_STEP=block)
-$(foreach mode,$(VIEW_MODES),$(VIEWS)/$(TOP)_$(mode).sdc): $(VIEWS)/$(TOP)_%.sdc: $(VIEWS)/$(TOP).spef flow/views.tcl $(FLOW_COMMON)
-	$(call route_script,flow/views.tcl,$(VIEWS)/$*.log,FLOW_FROM=$(FLOW)/8_final.odb VIEWS_OUT=$(VIEWS) VIEWS_STEP=$*)
-$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib): $(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP).spef flow/views.tcl $(FLOW_COMMON)
-	$(call route_script,flow/views.tcl,$(VIEWS)/$*.log,FLOW_FROM=$(FLOW)/8_final.odb VIEWS_OUT=$(VIEWS) VIEWS_STEP=$*)
-$(VIEWS)/$(TOP).gds: $(FLOW)/$(TOP).gds
-	@mkdir -p $(VIEWS)
-	cp $< $@
+view_files = $(addprefix $(1)/$(TOP),.lef .v _pg.v .spef .gds) \
+  $(foreach mode,$(VIEW_MODES),$(1)/$(TOP)_$(mode).sdc) $(foreach corner,$(VIEW_CORNERS),$(1)/$(TOP)_$(corner).lib)
+
+# $(call view_rules,FOLDER,DATABASE,GDS): the views of one layout
+define view_rules
+$(1)/$(TOP).lef $(1)/$(TOP).v $(1)/$(TOP)_pg.v $(1)/$(TOP).spef &: $(2) flow/views.tcl flow/settings.tcl
+	@mkdir -p $(1)
+	$$(call route_script,flow/views.tcl,$(1)/block.log,FLOW_FROM=$(2) VIEWS_OUT=$(1) VIEWS_STEP=block)
+$(foreach mode,$(VIEW_MODES),$(1)/$(TOP)_$(mode).sdc): $(1)/$(TOP)_%.sdc: $(1)/$(TOP).spef flow/views.tcl $(FLOW_COMMON)
+	$$(call route_script,flow/views.tcl,$(1)/$$*.log,FLOW_FROM=$(2) VIEWS_OUT=$(1) VIEWS_STEP=$$*)
+$(foreach corner,$(VIEW_CORNERS),$(1)/$(TOP)_$(corner).lib): $(1)/$(TOP)_%.lib: $(1)/$(TOP).spef flow/views.tcl $(FLOW_COMMON)
+	$$(call route_script,flow/views.tcl,$(1)/$$*.log,FLOW_FROM=$(2) VIEWS_OUT=$(1) VIEWS_STEP=$$*)
+$(1)/$(TOP).gds: $(3)
+	@mkdir -p $(1)
+	cp $$< $$@
+endef
+
+VIEWS := $(FLOW)/views
+ECO_VIEWS := build/eco/views
+$(eval $(call view_rules,$(VIEWS),$(FLOW)/8_final.odb,$(FLOW)/$(TOP).gds))
+$(eval $(call view_rules,$(ECO_VIEWS),build/eco/9_eco.odb,build/eco/$(TOP).gds))
+VIEW_FILES := $(call view_files,$(VIEWS))
+ECO_VIEW_FILES := $(call view_files,$(ECO_VIEWS))
+.PHONY: eco-views
+views: $(VIEW_FILES) $(ECO_VIEW_FILES)
+eco-views: $(ECO_VIEW_FILES)
 
 # the views read as the chip reads them, each against what the block promises
-.PHONY: read-views
+# release 1.1's abstract must equal release 1.0's
+.PHONY: read-views eco-read-views
 read-views: $(VIEW_FILES)
 	python3 scripts/read_views.py $(VIEWS)
+eco-read-views: $(ECO_VIEW_FILES) $(VIEW_FILES)
+	python3 scripts/read_views.py $(ECO_VIEWS) --same-lef $(VIEWS)/$(TOP).lef
 
 # picture of the placed design
 picture: $(FLOW)/$(TOP).png
@@ -127,17 +142,19 @@ $(FLOW)/$(TOP)_final.png: $(FLOW)/8_final.odb scripts/layout_picture.py
 
 # checks
 # the floorplan check reads the netlist as it entered placement and the placed design
-check-floorplan: $(FLOW)/5_place.odb
-	@$(call route_check,scripts/check_floorplan.tcl,$(FLOW)/check_floorplan.log,\
-	  FLOW_OUT=$(FLOW) CHECK_FLOORPLAN_DEF=$(FLOW)/3_scan.def CHECK_PLACED_DEF=$(FLOW)/5_place.def)
+CHECK_OUT ?= $(FLOW)
+CHECK_PLACED ?= $(FLOW)/5_place
+check-floorplan: $(CHECK_PLACED).odb
+	@$(call route_check,scripts/check_floorplan.tcl,$(CHECK_OUT)/check_floorplan.log,\
+	  FLOW_OUT=$(CHECK_OUT) CHECK_FLOORPLAN_DEF=$(FLOW)/3_scan.def CHECK_PLACED_DEF=$(CHECK_PLACED).def)
 
 # the decision loop and lms ring of a design, the placed one unless named
 # a routed design is timed on the slow corner's parasitics from the last sign-off run, and fails without them
 LOOP_DESIGN ?= $(FLOW)/5_place.odb
 LOOP_SPEF ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))/parasitics/slow_1p08V_125C.spef
 loop-report: $(LOOP_DESIGN)
-	@$(call route_check,scripts/loop_report.tcl,$(FLOW)/loop_report.log,\
-	  FLOW_OUT=$(FLOW) LOOP_DESIGN=$(LOOP_DESIGN) LOOP_SPEF=$(LOOP_SPEF))
+	@$(call route_check,scripts/loop_report.tcl,$(CHECK_OUT)/loop_report.log,\
+	  FLOW_OUT=$(CHECK_OUT) LOOP_DESIGN=$(LOOP_DESIGN) LOOP_SPEF=$(LOOP_SPEF))
 
 # equivalence with the RTL
 .PHONY: equiv equiv-synth
@@ -149,7 +166,7 @@ equiv-synth: $(FLOW)/synth/$(TOP).v
 # insertion delay, skew and utilization of a design with its tree, the final one unless named, and its flops by gating domain
 CLOCK_DESIGN ?= $(FLOW)/8_final.odb
 clock-report: $(CLOCK_DESIGN)
-	@$(call route_check,scripts/clock_report.tcl,$(FLOW)/clock_report.log,FLOW_OUT=$(FLOW) CLOCK_DESIGN=$(CLOCK_DESIGN))
+	@$(call route_check,scripts/clock_report.tcl,$(CHECK_OUT)/clock_report.log,FLOW_OUT=$(CHECK_OUT) CLOCK_DESIGN=$(CLOCK_DESIGN))
 
 # model and unit tests
 test-model:
@@ -208,11 +225,14 @@ FORCE:
 # the placed netlist and the stitching log give the lengths that the routed chains must shift through
 .PHONY: scan-sim x-check
 GATE_NETLIST ?= $(FLOW)/8_final.v
+SCAN_NETLIST ?= $(FLOW)/5_place.v
+SCAN_LOG ?= $(FLOW)/5_place.log
 SCANSIM_OUT ?= build/scansim
+X_CHECK_ID ?= 57520001
 scan-sim:
 	@test -f $(GATE_NETLIST) || { echo "scan-sim: no $(GATE_NETLIST)"; exit 1; }
 	@mkdir -p $(SCANSIM_OUT)
-	@python3 tests/scan/chains.py lengths $(FLOW)/5_place.v --log $(FLOW)/5_place.log --output $(SCANSIM_OUT)/lengths.f
+	@python3 tests/scan/chains.py lengths $(SCAN_NETLIST) --log $(SCAN_LOG) --output $(SCANSIM_OUT)/lengths.f
 	@$(call gate_sim,tests/scan/files.f,$(GATE_NETLIST),scan_shift_tb,$(SCANSIM_OUT)/lengths.f) \
 	  > $(SCANSIM_OUT)/scan_shift.log 2>&1 || { tail -20 $(SCANSIM_OUT)/scan_shift.log; exit 1; }
 	@grep '^chain' $(SCANSIM_OUT)/scan_shift.log; grep '^SCAN SHIFT PASS' $(SCANSIM_OUT)/scan_shift.log
@@ -221,6 +241,7 @@ x-check:
 	@test -f $(GATE_NETLIST) || { echo "x-check: no $(GATE_NETLIST)"; exit 1; }
 	@mkdir -p $(SCANSIM_OUT)
 	@python3 tests/scan/chains.py ends $(GATE_NETLIST) --output $(SCANSIM_OUT)/ends.f
+	@echo +id=$(X_CHECK_ID) >> $(SCANSIM_OUT)/ends.f
 	@$(call gate_sim,tests/xcheck/files.f,$(GATE_NETLIST),reset_x_tb,$(SCANSIM_OUT)/ends.f) \
 	  > $(SCANSIM_OUT)/reset_x.log 2>&1 || { tail -20 $(SCANSIM_OUT)/reset_x.log; exit 1; }
 	@grep '^ID\|^scan_out' $(SCANSIM_OUT)/reset_x.log; grep '^X CHECK PASS' $(SCANSIM_OUT)/reset_x.log
@@ -230,14 +251,82 @@ x-check:
 ECO := build/eco
 ECO_SRC := $(ECO)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_TREE := $(shell find rtl tb model tests -type f -not -path 'tests/cases/*' | sort) design.json scripts/eco_design.py
+ECO_TREE := $(shell find rtl tb model tests -type f -not -path 'tests/cases/*' | sort) design.json
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 $(ECO)/src.stamp: FORCE
 	$(call stamp,$(ECO_PATCHES) $(ECO_TREE),)
-$(ECO)/design.json: $(ECO)/src.stamp
+$(ECO)/src.done: $(ECO)/src.stamp
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp -r rtl tb model tests design.json $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -p1 -s -t -N -F 0 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
+	touch $@
+$(ECO)/design.json: $(ECO)/src.done scripts/eco_design.py
 	cd $(ECO_SRC) && python3 tests/gen_cases.py --taps 2 > gen_cases.log 2>&1 || { tail -20 gen_cases.log; exit 1; }
 	python3 scripts/eco_design.py design.json $(ECO_SRC) --output $@
 .PHONY: eco-src
 eco-src: $(ECO)/design.json
+
+# the patched RTL through the same synthesis as release 1.0
+$(ECO)/synth.stamp: $(ECO)/src.done FORCE
+	$(call stamp,$(ECO_RTL_FILES) $(SYNTH_SCRIPT) $(CONSTRAINTS),$(TOP) $(RTL_INCLUDES) $(PARAMETERS) $(SYNTH_VERSION))
+$(ECO)/synth/$(TOP).v: RTL_FILES := $(ECO_RTL_FILES)
+$(ECO)/synth/$(TOP).v: $(ECO)/synth.stamp
+	$(call synthesize,$(ECO)/synth,constraints/func.sdc)
+.PHONY: eco-synth
+eco-synth: $(ECO)/synth/$(TOP).v
+
+# the ECO's stages on the routed database of release 1.0
+# the changed registers' cones come from comparing the two netlists, and each stage saves its database
+ECO_SETTINGS := flow/settings.tcl flow/setup.tcl flow/eco_settings.tcl $(CONSTRAINTS)
+$(ECO)/cones.stamp: $(ECO)/synth/$(TOP).v $(FLOW)/8_final.odb FORCE
+	$(call stamp,$(FLOW)/synth/$(TOP).v $(ECO)/synth/$(TOP).v $(FLOW)/8_final.def scripts/eco_cones.py,)
+$(ECO)/cones.tcl: $(ECO)/cones.stamp
+	python3 scripts/eco_cones.py $(FLOW)/synth/$(TOP).v $(ECO)/synth/$(TOP).v $(FLOW)/8_final.def --output $@ > $(ECO)/cones.log 2>&1 \
+	  || { tail -20 $(ECO)/cones.log; exit 1; }
+	@grep -v 'changed' $(ECO)/cones.log
+$(ECO)/9a_edit.stamp: $(ECO)/cones.tcl FORCE
+	$(call stamp,$< $(FLOW)/8_final.def $(ECO_SETTINGS) flow/eco_edit.tcl,$(PNR_VERSION))
+$(ECO)/9a_edit.odb: $(ECO)/9a_edit.stamp
+	$(call route_script,flow/eco_edit.tcl,$(ECO)/9a_edit.log,FLOW_OUT=$(ECO) FLOW_FROM=$(FLOW)/8_final.odb ECO_CONES=$(ECO)/cones.tcl)
+$(ECO)/9b_place.stamp: $(ECO)/9a_edit.odb FORCE
+	$(call stamp,$(ECO)/9a_edit.def $(ECO_SETTINGS) flow/eco_place.tcl,$(PNR_VERSION))
+$(ECO)/9b_place.odb: $(ECO)/9b_place.stamp
+	$(call route_script,flow/eco_place.tcl,$(ECO)/9b_place.log,FLOW_OUT=$(ECO) FLOW_FROM=$(ECO)/9a_edit.odb)
+$(ECO)/9c_route.stamp: $(ECO)/9b_place.odb FORCE
+	$(call stamp,$(ECO)/9b_place.def $(ECO_SETTINGS) flow/eco_route.tcl,$(PNR_VERSION))
+$(ECO)/9c_route.odb: $(ECO)/9c_route.stamp
+	$(call route_script,flow/eco_route.tcl,$(ECO)/9c_route.log,FLOW_OUT=$(ECO) FLOW_FROM=$(ECO)/9b_place.odb)
+$(ECO)/9_eco.stamp: $(ECO)/9c_route.odb FORCE
+	$(call stamp,$(ECO)/9c_route.def $(ECO_SETTINGS) flow/eco_final.tcl,$(PNR_VERSION))
+$(ECO)/9_eco.odb: $(ECO)/9_eco.stamp
+	$(call route_script,flow/eco_final.tcl,$(ECO)/9_eco.log,FLOW_OUT=$(ECO) FLOW_FROM=$(ECO)/9c_route.odb)
+$(ECO)/gds.stamp: $(ECO)/9_eco.odb FORCE
+	$(call stamp,$(ECO)/9_eco.def flow/gds.py,$(shell $(KLAYOUT) -v))
+$(ECO)/$(TOP).gds: $(ECO)/gds.stamp
+	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(ECO)/9_eco.def -rd gds_file=$@ -rd top=$(TOP) \
+	  > $(ECO)/gds.log 2>&1 || { tail -20 $(ECO)/gds.log; exit 1; }
+.PHONY: eco-edit eco-place eco-route eco eco-gds
+eco-edit: $(ECO)/9a_edit.odb
+eco-place: $(ECO)/9b_place.odb
+eco-route: $(ECO)/9c_route.odb
+eco: $(ECO)/9_eco.odb
+eco-gds: $(ECO)/$(TOP).gds
+
+# the project's own checks and the sign-off on the ECO's layout
+ECO_SIGNOFF_CONFIG := signoff/weser_rx_eco1.toml
+.PHONY: eco-signoff-run eco-scan-sim eco-x-check eco-clock-report eco-loop-report eco-check-floorplan eco-bench
+eco-signoff-run: $(ECO)/design.json
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_OPTIONS)
+eco-scan-sim: $(ECO)/9_eco.odb
+	@$(MAKE) --no-print-directory scan-sim GATE_NETLIST=$(ECO)/9_eco.v SCAN_NETLIST=$(ECO)/9_eco.v \
+	  SCAN_LOG=$(ECO)/9b_place.log SCANSIM_OUT=build/scansim_eco
+eco-x-check: $(ECO)/9_eco.odb
+	@$(MAKE) --no-print-directory x-check GATE_NETLIST=$(ECO)/9_eco.v SCANSIM_OUT=build/scansim_eco X_CHECK_ID=57520002
+eco-clock-report: $(ECO)/9_eco.odb
+	@$(MAKE) --no-print-directory clock-report CLOCK_DESIGN=$(ECO)/9_eco.odb CHECK_OUT=$(ECO)
+eco-loop-report: $(ECO)/9_eco.odb
+	@$(MAKE) --no-print-directory loop-report LOOP_DESIGN=$(ECO)/9_eco.odb CHECK_OUT=$(ECO) SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG)
+eco-check-floorplan: $(ECO)/9_eco.odb
+	@$(MAKE) --no-print-directory check-floorplan CHECK_PLACED=$(ECO)/9_eco CHECK_OUT=$(ECO)
+eco-bench: $(ECO)/design.json
+	signoff run $(ECO_SIGNOFF_CONFIG) --only $(BENCH_CHECKS)

@@ -49,6 +49,7 @@ verdict [expr {abs($floorplan_use - $utilization) <= 0.01}] \
   [format "utilization at the floorplan %.2f%% against %.0f%% +- 1" [expr {100 * $floorplan_use}] [expr {100 * $utilization}]]
 set placed_area 0.0
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $fill_cells} continue
   set placed_area [expr {$placed_area + [area_of [$inst getMaster]]}]
 }
 puts [format "note: utilization after placement %.2f%%" [expr {100 * $placed_area / $core_area}]]
@@ -235,18 +236,33 @@ verdict [expr {$top_shapes == 0}] "$top_shapes supply shapes on TopMetal2, which
 # scan flops and chains
 set scan_masters [dict values $scan_twins]
 set plain {}
+set spare_flops {}
 set scan_flops [dict create]
 foreach inst $cells {
   set master [$inst getMaster]
   if {[$master getName] in $scan_masters} {
-    dict set scan_flops [$inst getName] $inst
+    set clock_net [[$inst findITerm CLK] getNet]
+    set spare 0
+    if {$clock_net ne "NULL"} {
+      foreach iterm [$clock_net getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+          set spare 1
+        }
+      }
+    }
+    # spare flops have their clock pin on a tie cell and join no chain
+    if {$spare} {
+      lappend spare_flops [$inst getName]
+    } else {
+      dict set scan_flops [$inst getName] $inst
+    }
   } elseif {[$master isSequential] && ![string match *lgcp* [$master getName]]} {
     lappend plain [$inst getName]
   }
 }
-verdict [expr {[llength $plain] == 0}] "[dict size $scan_flops] scan flops, [llength $plain] other flops[expr {[llength $plain] ? ": [lrange $plain 0 4]" : ""}]"
+verdict [expr {[llength $plain] == 0}] "[dict size $scan_flops] scan flops, [llength $spare_flops] spare scan flops, [llength $plain] other flops[expr {[llength $plain] ? ": [lrange $plain 0 4]" : ""}]"
 
-# scan inputs and scan outputs that a net reaches through the buffers and inverter pairs of repair
+# scan inputs and scan outputs that a net reaches through the buffers, delay cells and inverter pairs of repair
 proc reach {net} {
   set found {}
   set nets [list [list $net 0]]
@@ -259,7 +275,7 @@ proc reach {net} {
       set master [[$inst getMaster] getName]
       if {$pin eq "SCD"} {
         lappend found [list flop $inst $parity]
-      } elseif {$pin eq "A" && [string match sg13g2_buf_* $master]} {
+      } elseif {$pin eq "A" && [regexp {^sg13g2_(buf|dlygate)} $master]} {
         lappend nets [list [[$inst findITerm X] getNet] $parity]
       } elseif {$pin eq "A" && [string match sg13g2_inv_* $master]} {
         lappend nets [list [[$inst findITerm Y] getNet] [expr {1 - $parity}]]

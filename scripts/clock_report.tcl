@@ -74,12 +74,29 @@ puts [format "utilization %.2f%% (cells %.0f um2, macros %.0f um2, core %.0f um2
 
 # flops by gating domain
 # each free clock and each clock gate's output is followed through buffers and inverters to the pins that it clocks
+# spare flops have their clock pin on a tie cell and are counted apart
 set flops {}
+set spares 0
 foreach inst [all_registers -edge_triggered -cells] {
   set inst [sta::sta_to_db_inst $inst]
-  if {![[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] isBlock]} continue
+  set clock_net [[$inst findITerm CLK] getNet]
+  set tied 0
+  if {$clock_net ne "NULL"} {
+    foreach iterm [$clock_net getITerms] {
+      if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+  }
+  if {$tied} {
+    incr spares
+  } else {
     dict set flops $inst 1
   }
+}
+if {$spares} {
+  puts "$spares spare flops with a tied clock left out"
 }
 set roots {}
 foreach clock {clk pclk} {

@@ -588,10 +588,32 @@ def check_gds(path, expected):
             f"SRAMs placed with their layouts: {', '.join(f'{count} {name}' for name, count in sorted(srams.items()))}")
 
 
+def check_same_lef(path, reference):
+    """The abstract equals an earlier release's, since an ECO keeps pins, outline and obstructions."""
+    print(f"\n== abstract against {reference}")
+    try:
+        with open(path) as file:
+            lines = file.read().splitlines()
+        with open(reference) as file:
+            earlier = file.read().splitlines()
+    except OSError as error:
+        verdict(False, f"abstracts read ({error})")
+        return
+    differing = [number for number, (line, old) in enumerate(zip(lines, earlier), 1) if line != old]
+    if len(lines) != len(earlier):
+        differing.append(min(len(lines), len(earlier)) + 1)
+    for number in differing[:5]:
+        print(f"    line {number}: {lines[number - 1] if number <= len(lines) else '(none)'!r}"
+              f" against {earlier[number - 1] if number <= len(earlier) else '(none)'!r}")
+    verdict(not differing, f"abstract equal to the earlier release's, {len(lines)} lines"
+            + (f", {len(differing)} differ" if differing else ""))
+
+
 def main():
     parser = argparse.ArgumentParser(description=f"Read the hand-off views of {TOP} as the chip does.")
     parser.add_argument("views", nargs="?", default="build/flow/views")
     parser.add_argument("--root", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+    parser.add_argument("--same-lef", help="abstract of an earlier release that this one must equal, line for line")
     arguments = parser.parse_args()
     views = arguments.views
     expected = read_expectations(arguments.root)
@@ -624,6 +646,8 @@ def main():
     netlist = check_netlists(views, macro)
     check_spef(os.path.join(views, f"{TOP}.spef"), macro, netlist)
     check_gds(os.path.join(views, f"{TOP}.gds"), expected)
+    if arguments.same_lef:
+        check_same_lef(os.path.join(views, f"{TOP}.lef"), arguments.same_lef)
 
     print(f"\nviews: {passed} passed, {failed} failed")
     return 1 if failed else 0

@@ -9,9 +9,59 @@ def = "build/eco/9_eco.def"
 gds = "build/eco/weser_rx.gds"
 
 # the routed database of release 1.0
+# the released gates that the ECO removed are those of the old read logic of u_regs.rdata_q, which
+# no longer reaches a register; the list is the ECO's own (build/eco/9a_edit.removed) and the
+# ECO's run writes it again, so a change shows as a failure here
+# the clock tree gains the new flops, their two clock gates and the clock buffers under them,
+# and the spare flops, whose clock pins are tied off
 [frozen]
 start = "build/flow/8_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "release 1.1 adds ERASED_LAST (27 flops under two new clock gates) and a spare-cell set, and removes the dead read logic of u_regs.rdata_q"
+except = [
+  "u_regs.erased_last*", "u_regs.drain_erased*", "u_regs.u_erased_last_gate*", "u_regs.u_drain_erased_gate*",
+  "spare_*",
+  "_046814_", "_052569_", "_052570_", "_052598_", "_052599_", "_052601_", "_052602_", "_052603_",
+  "_052604_", "_052623_", "_052633_", "_052634_", "_052635_", "_052650_", "_052651_", "_052652_",
+  "_052664_", "_052665_", "_052666_", "_052818_", "_052819_", "_052820_", "_052823_", "_052828_",
+  "_052829_", "_052832_", "_052833_", "_052834_", "_052835_", "_052845_", "_052846_", "_052847_",
+  "_052857_", "_052858_", "_052859_", "_052862_", "_052867_", "_052868_", "_052869_", "_052870_",
+  "_052871_", "_052880_", "_052881_", "_052883_", "_052884_", "_052885_", "_052886_", "_052887_",
+  "_052888_", "_052889_", "_052890_", "_052891_", "_052892_", "_052893_", "_052894_", "_052895_",
+  "_052896_", "_052897_", "_052898_", "_052899_", "_052900_", "_052901_", "_052902_", "_052903_",
+  "_052904_", "_052905_", "_052906_", "_052907_", "_052908_", "_052909_", "_052910_", "_052911_",
+  "_052912_", "_052913_", "_052914_", "_052915_", "_052916_", "_052918_", "_052919_", "_052920_",
+  "_052921_", "_052922_", "_052923_", "_052924_", "_052925_", "_052926_", "_052927_", "_052928_",
+  "_052931_", "_052932_", "_052933_", "_052934_", "_052935_", "_052936_", "_052937_", "_052938_",
+  "_052939_", "_052940_", "_052942_", "_052943_", "_052944_", "_052945_", "_052946_", "_052947_",
+  "_052948_", "_052949_", "_052950_", "_052951_", "_052952_", "_052953_", "_052954_", "_052955_",
+  "_052956_", "_052957_", "_052958_", "_052959_", "_052960_", "_052961_", "_052962_", "_052963_",
+  "_052964_", "_052965_", "_052966_", "_052967_", "_052968_", "_052969_", "_052970_", "_052971_",
+  "_052972_", "_052973_", "_052974_", "_052975_", "_052976_", "_052977_", "_052978_", "_052979_",
+  "_052980_", "_052981_", "_052982_", "_052983_", "_052984_", "_052986_", "_052987_", "_052988_",
+  "_052989_", "_052990_", "_052991_", "_052992_", "_052993_", "_052994_", "_052995_", "_052996_",
+  "_052997_", "_052998_", "_052999_", "_059341_", "_059400_", "_062746_", "_062747_", "_062748_",
+  "_062750_", "_062754_", "_062756_", "_062757_", "_062758_", "fanout11574", "fanout11576", "fanout11580",
+  "fanout11582", "rebuffer3620", "rebuffer3623", "rebuffer3626", "rebuffer3713", "rebuffer3892", "rebuffer3906", "rebuffer3909",
+  "rebuffer3912", "rebuffer3923", "rebuffer3927", "rebuffer3937", "rebuffer4197", "rebuffer4319", "rebuffer6818",
+]
+
+# the ECO's own targets, derived in the specification's section on release 1.1
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 768
+
+[[goal]]
+figure = "cells_removed"
+max = 523
 
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]

@@ -116,6 +116,11 @@ def trace(path):
             faults.append(f"chain {chain}: inverted between scan_in and scan_out")
         chains.append(len(flops))
     scan_flops = {name for name, (master, _) in cells.items() if SCAN_FLOP.match(master)}
+    # spare flops have their clock tied off and belong to no chain until a fix uses them
+    spares = {name for name in scan_flops if walk_back(cells[name][1].get("CLK", ""), cells, drivers)[1] in ("L_LO", "L_HI")}
+    if spares:
+        print(f"{len(spares)} spare scan flops with a tied clock, on no chain")
+    scan_flops -= spares
     if scan_flops - on_chain:
         faults.append(f"{len(scan_flops - on_chain)} of {len(scan_flops)} scan flops are on no chain")
     return chains, faults

@@ -7,7 +7,6 @@ module reset_x_tb;
   localparam int RESET_CYCLES = 8;
   localparam int IDLE_CYCLES = 400;
   localparam int APB_TIMEOUT = 200;
-  localparam logic [31:0] ID_VALUE = 32'h5752_0001;
   localparam int REPORTED = 10;
 
   logic        clk = 1'b0;
@@ -79,8 +78,12 @@ module reset_x_tb;
   logic [7:0] scan_checked;
   logic [7:0] scan_unknown = '0;
 
+  // the release's ID, 0x5752_0001 unless +id=VALUE names another
+  logic [31:0] id_value = 32'h5752_0001;
+
   initial begin
     void'($value$plusargs("no_reset_ends=%h", no_reset_ends));
+    void'($value$plusargs("id=%h", id_value));
     scan_checked = ~no_reset_ends;
   end
 
@@ -177,8 +180,8 @@ module reset_x_tb;
     repeat (IDLE_CYCLES) @(posedge clk);
 
     apb_read(12'h000, read_data, read_error);
-    if (read_data !== ID_VALUE || read_error !== 1'b0) begin
-      $display("FAIL: ID reads %h with pslverr %b, expected %h with 0", read_data, read_error, ID_VALUE);
+    if (read_data !== id_value || read_error !== 1'b0) begin
+      $display("FAIL: ID reads %h with pslverr %b, expected %h with 0", read_data, read_error, id_value);
       failures++;
     end else begin
       $display("ID reads %h", read_data);
