@@ -59,3 +59,7 @@ GATE_MODELS := -v $(KIT_CELLS)/sg13g2_udp.v -v $(KIT_CELLS)/sg13g2_stdcell.v +de
   $(addprefix -v $(KIT_SRAMS)/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     $(foreach size,256x48 512x64 64x64,RM_IHPSG13_1P_$(size)_c2_bm_bist.v))
 gate_sim = $(SIM) sim -f $(1) $(2) $(GATE_MODELS) -nospecify -f $(4) --top $(3) --seed 1
+
+# $(call netlist_json,NETLIST,JSON): a netlist's cells and nets in JSON, with the pin directions of the kit's cells and macros
+netlist_json = $(SYNTH) json $(addprefix --lib ,$(EQUIV_LIBERTY)) --top $(TOP) -o $(2) $(1) > $(2).log 2>&1 \
+  || { tail -20 $(2).log; exit 1; }
