@@ -281,7 +281,9 @@ ECO_SETTINGS := flow/settings.tcl flow/setup.tcl flow/eco_settings.tcl $(CONSTRA
 $(ECO)/cones.stamp: $(ECO)/synth/$(TOP).v $(FLOW)/8_final.odb FORCE
 	$(call stamp,$(FLOW)/synth/$(TOP).v $(ECO)/synth/$(TOP).v $(FLOW)/8_final.def scripts/eco_cones.py,)
 $(ECO)/cones.tcl: $(ECO)/cones.stamp
-	python3 scripts/eco_cones.py $(FLOW)/synth/$(TOP).v $(ECO)/synth/$(TOP).v $(FLOW)/8_final.def --output $@ > $(ECO)/cones.log 2>&1 \
+	$(call netlist_json,$(FLOW)/synth/$(TOP).v,$(ECO)/released.json)
+	$(call netlist_json,$(ECO)/synth/$(TOP).v,$(ECO)/patched.json)
+	python3 scripts/eco_cones.py $(ECO)/released.json $(ECO)/patched.json $(FLOW)/8_final.def --output $@ > $(ECO)/cones.log 2>&1 \
 	  || { tail -20 $(ECO)/cones.log; exit 1; }
 	@grep -v 'changed' $(ECO)/cones.log
 $(ECO)/9a_edit.stamp: $(ECO)/cones.tcl FORCE

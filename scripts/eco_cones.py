@@ -16,9 +16,7 @@ import hashlib
 import json
 import re
 import os
-import subprocess
 import sys
-import tempfile
 
 import numpy as np
 
@@ -38,16 +36,9 @@ def is_buffer(cell_type):
 
 
 def read_netlist(path, top):
-    """Cells and bits of a netlist, read by Yosys with the kit's cells as black boxes."""
-    libs = [f"{KIT}/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"]
-    libs += [f"{KIT}/sg13g2_sram/lib/{macro}_slow_1p08V_125C.lib" for macro in MACROS]
-    with tempfile.TemporaryDirectory() as folder:
-        output = os.path.join(folder, "netlist.json")
-        script = "".join(f"read_liberty -lib {lib}; " for lib in libs)
-        script += f"read_verilog {path}; hierarchy -top {top}; write_json {output}"
-        subprocess.run(["yosys", "-q", "-p", script], check=True, env=dict(os.environ, TMPDIR="/tmp"))
-        with open(output) as file:
-            module = json.load(file)["modules"][top]
+    """Cells and bits of a netlist, from its JSON form with the library cells' pin directions."""
+    with open(path) as file:
+        module = json.load(file)["modules"][top]
 
     names = {}
     for name, entry in module["netnames"].items():
@@ -196,8 +187,8 @@ def tcl_word(text):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("old", help="netlist of the released design, as synthesized")
-    parser.add_argument("new", help="netlist of the patched design, as synthesized")
+    parser.add_argument("old", help="netlist of the released design, as synthesized, in JSON")
+    parser.add_argument("new", help="netlist of the patched design, as synthesized, in JSON")
     parser.add_argument("layout", help="DEF of the released layout, whose gates may be reused")
     parser.add_argument("--top", default="weser_rx")
     parser.add_argument("--output", required=True, help="Tcl file for the ECO script")
