@@ -201,10 +201,12 @@ bench:
 early: $(FLOW)/5_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/5_place.def
 
-# sign-off: the layout to GDS and views, the sign-off command, and the project's own checks on the final design
+# sign-off: release 1.0's layout and then release 1.1's ECO on it, each to GDS and views, the sign-off command and
+# the project's own checks on its final design
 # the loop report then reads the routed database, and SIGNOFF_OPTIONS can narrow the command, as in --only slack
 SIGNOFF_OPTIONS ?=
-SIGNOFF_STEPS ?= gds views read-views signoff-run scan-sim x-check clock-report loop-report check-floorplan
+SIGNOFF_STEPS ?= gds views read-views signoff-run scan-sim x-check clock-report loop-report check-floorplan \
+  eco-gds eco-read-views eco-signoff-run eco-scan-sim eco-x-check eco-clock-report eco-loop-report eco-check-floorplan
 .PHONY: signoff signoff-run
 signoff:
 	@LOOP_DESIGN=$(FLOW)/8_final.odb scripts/run_steps.sh $(SIGNOFF_STEPS)
@@ -212,7 +214,7 @@ signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_OPTIONS)
 
 # every CI step, each counted as passed or failed
-CI_STEPS ?= test-model test-unit bench bench-sizes place check-floorplan loop-report equiv early
+CI_STEPS ?= test-model test-unit bench bench-sizes place check-floorplan loop-report equiv early eco-bench
 ci:
 	@scripts/run_steps.sh $(CI_STEPS)
 

@@ -789,6 +789,64 @@ read leaves about 1.2 ns of the period after the macro's clock-to-output (6.42 t
 the slow corner), the derate and the capture flop's setup, so each used output bit goes
 straight into a flop at its pin.
 
+The first limit for a faster speed grade is the path from ``m_axis_tready`` into the
+demapper's skid-buffer entries. In release 1.0 it is ten cells deep, its select net drives six
+loads (177 fF), and it leaves +0.667 ns at 115 MHz at the slow corner (run R05). With the same
+cells and port budget the clock could rise to about 124 MHz before this path fails. A faster
+grade would register the ready input at the port and give the skid buffer a third entry.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the register ``ERASED_LAST`` and raises the revision in ``ID`` and
+``vendor_n_imp_id`` to 2, as ``doc/interface.rst`` specifies. The register is set from the
+demapper's record of each carrier's last beat: five flops collect the erased flags of carriers
+0 to 4 during the drain, and when carrier 5's last beat has been accepted the 22-bit register
+takes those five flags, carrier 5's own flag and ``FRAMES[15:0]``. Each group has its own
+clock gate, whose enable is the event that loads it, and every new flop is a scan flop. The
+new flops join the shortest clk chains, so the seven chains stay within one flop of each
+other, and each new gate drives its flops through as many buffer levels as the released
+gates of the register block, so that they are clocked with their neighbours.
+
+Release 1.0 is signed off and stays as it is. Release 1.1 is built as an ECO on its routed
+database. The RTL, testbench and model changes are patches in ``eco/``, which ``make``
+applies to a copy of the tree, and the patched RTL goes through the same synthesis. The
+registers whose logic changed are found by simulating the released and the patched netlist
+on the same random words at every register, clock gate, macro and port. Their new fan-in
+cones are added to the database, reusing released nets that carry the same values, and the
+released gates that then drive nothing are removed. New cells are placed in the free sites
+with every released cell locked, and only nets whose pins changed are routed again.
+
+Spare cells. Release 1.0 has none, so any fix after it needed new base layers. Since release
+1.1 changes the base layers anyway, it adds ten spare groups, two over each of the units
+that a later fix is most likely to touch: the registers, the error-record bank, the
+sequencer, the demapper and the engine's control. Each group holds two ``inv_1``, two
+``buf_2``, three ``nand2_1``, three ``nor2_1``, one each of ``a21oi_1``, ``o21ai_1``,
+``mux2_1`` and ``xor2_1``, and two ``sdfrbpq_1`` scan flops, with every input tied low by
+``tielo`` cells (at most eight inputs each, the kit's fanout limit). That is enough for a
+change of about ten gates and one or two flops in one unit, which is the size of an enable,
+a decode term or a one-bit state added in a metal-only fix, and NAND, NOR and an inverter
+make any function. The 160 cells and 50 ties take 2,867 um2, 0.35% of the cell area, in
+a core that is 45% free, so the free area sets no limit. Spare flops keep their clock tied
+off and join no scan chain until a fix uses them.
+
+Bounds of the ECO. These are the targets of the ECO's own sign-off configuration, derived
+from the patch's synthesis and the spare set before the ECO's first recorded run:
+
+=================  =======  ==============================================================
+figure             bound    derivation
+=================  =======  ==============================================================
+``cells_moved``    0        every released cell is locked
+``cells_resized``  0        repair may not size a released cell
+``cells_added``    773      268 cone cells (239 gates, 27 flops, 2 clock gates), 210 spare
+                            cells and ties, 8 clock buffers (three levels under each new
+                            gate, as under the released ``u_frames_gate``, with one leaf
+                            buffer for every eight flops), and at most one repair buffer for
+                            each of the 287 released nets that the new cones read
+``cells_removed``  523      the released cones of the 22 changed ``rdata_q`` inputs hold
+                            523 cells, and only those can lose their loads
+=================  =======  ==============================================================
+
 Verification
 ------------
 

@@ -91,45 +91,83 @@ foreach {unit pattern} $spare_units {
 puts "eco: [llength $spares] spare cells and ties, $spare_count spare cells in [expr {[llength $spare_units] / 2 * $spare_groups_per_unit}] groups"
 
 # clock buffers
-# a new clock gate with more sinks than the fanout limit drives them in groups of nearby sinks
-proc split_clock {gate net} {
-  global block db fanout_limit eco_clock_buffer
+# a new clock gate's branch gets as many buffer levels as the released gate named in the settings, so that its
+# flops are clocked with their neighbours; the last level drives groups of nearby sinks within the fanout limit
+proc clock_levels {gate} {
+  set net [[[$::block findInst $gate] findITerm GCLK] getNet]
+  set levels 0
+  while 1 {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        set next [[[$iterm getInst] findITerm X] getNet]
+      }
+    }
+    if {$next eq ""} break
+    incr levels
+    set net $next
+  }
+  return $levels
+}
+
+proc add_clock_buffer {name input output x y} {
+  set buffer [odb::dbInst_create $::block [$::db findMaster $::eco_clock_buffer] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $output
+}
+
+proc build_branch {gate net levels} {
+  global block fanout_limit
   set sinks {}
+  set x 0
+  set y 0
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} {
-      lappend sinks [list $iterm {*}[centre [$iterm getInst]]]
+      lassign [centre [$iterm getInst]] sink_x sink_y
+      lappend sinks [list $iterm $sink_x $sink_y]
+      set x [expr {$x + $sink_x}]
+      set y [expr {$y + $sink_y}]
     }
   }
-  if {[llength $sinks] <= $fanout_limit} {
-    return {}
+  set x [expr {$x / [llength $sinks]}]
+  set y [expr {$y / [llength $sinks]}]
+  set buffers {}
+  set nets {}
+
+  # a chain of buffers at the sinks' centre, then one leaf buffer for each group of sinks
+  set trunk $net
+  for {set level 0} {$level < $levels - 1} {incr level} {
+    set stage [odb::dbNet_create $block ${gate}_stage$level]
+    $stage setSigType CLOCK
+    add_clock_buffer ${gate}_stage_buffer$level $trunk $stage $x $y
+    lappend buffers ${gate}_stage_buffer$level
+    lappend nets [$stage getName]
+    set trunk $stage
   }
   set groups [expr {([llength $sinks] + $fanout_limit - 1) / $fanout_limit}]
   set sinks [lsort -integer -index 1 $sinks]
-  set buffers {}
   for {set group 0} {$group < $groups} {incr group} {
     set part [lrange $sinks [expr {$group * [llength $sinks] / $groups}] [expr {($group + 1) * [llength $sinks] / $groups - 1}]]
-    set x 0
-    set y 0
+    set part_x 0
+    set part_y 0
     foreach entry $part {
-      set x [expr {$x + [lindex $entry 1]}]
-      set y [expr {$y + [lindex $entry 2]}]
+      set part_x [expr {$part_x + [lindex $entry 1]}]
+      set part_y [expr {$part_y + [lindex $entry 2]}]
     }
-    set name ${gate}_buffer$group
-    set buffer [odb::dbInst_create $block [$db findMaster $eco_clock_buffer] $name]
-    $buffer setLocation [expr {$x / [llength $part]}] [expr {$y / [llength $part]}]
-    $buffer setPlacementStatus PLACED
     set branch [odb::dbNet_create $block ${gate}_branch$group]
     $branch setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $branch
+    add_clock_buffer ${gate}_buffer$group $trunk $branch [expr {$part_x / [llength $part]}] [expr {$part_y / [llength $part]}]
     foreach entry $part {
       set iterm [lindex $entry 0]
       $iterm disconnect
       $iterm connect $branch
     }
-    lappend buffers $name [$branch getName]
+    lappend buffers ${gate}_buffer$group
+    lappend nets [$branch getName]
   }
-  return $buffers
+  return [list $buffers $nets]
 }
 
 # legal places for the new cells, with every released cell locked where it is
@@ -155,22 +193,26 @@ foreach name [concat $added $spares] {
 place_new
 
 set clock_buffers {}
+set levels [clock_levels $clock_reference_gate]
 foreach name $added {
   set inst [$block findInst $name]
   set gclk [$inst findITerm GCLK]
   if {$gclk eq "NULL"} continue
   set net [$gclk getNet]
   $net setSigType CLOCK
-  foreach {buffer branch} [split_clock $name $net] {
+  lassign [build_branch $name $net $levels] buffers nets
+  foreach buffer $buffers {
     lappend clock_buffers $buffer
     dict set new_cells $buffer 1
+  }
+  foreach branch $nets {
     dict set touched $branch 1
   }
 }
 if {[llength $clock_buffers]} {
   place_new
 }
-puts "eco: [llength $clock_buffers] clock buffers under the new clock gates"
+puts "eco: [llength $clock_buffers] clock buffers under the new clock gates, $levels levels as under $clock_reference_gate"
 check_placement
 
 # scan chains

@@ -59,11 +59,37 @@ foreach pin [all_registers -clock_pins] {
     lappend macro_clock_pins $pin
   }
 }
+# clock pins of the registers that the ECO rewired
+proc rewired_clock_pins {} {
+  global block touched
+  set registers [dict create]
+  dict for {name flag} $touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] in {D SCD} && [[$iterm getInst] findITerm CLK] ne "NULL"} {
+        dict set registers [$iterm getInst] 1
+      }
+    }
+  }
+  set cells [lmap inst [dict keys $registers] { sta::db_inst_to_sta $inst }]
+  get_pins -of_objects $cells -filter "lib_pin_name == CLK"
+}
+
+proc repair_hold {} {
+  global macro_clock_pins macro_hold_margin hold_margin eco_hold_margin
+  set rewired [rewired_clock_pins]
+  puts "eco: [llength $rewired] rewired registers get [format %.2f $eco_hold_margin] ns more hold margin in repair"
+  set_clock_uncertainty -hold [expr {0.05 + $macro_hold_margin}] $macro_clock_pins
+  set_clock_uncertainty -hold [expr {0.05 + $eco_hold_margin}] $rewired
+  repair_timing -hold -hold_margin $hold_margin
+  unset_clock_uncertainty -hold $macro_clock_pins
+  unset_clock_uncertainty -hold $rewired
+}
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-set_clock_uncertainty -hold [expr {0.05 + $macro_hold_margin}] $macro_clock_pins
-repair_timing -hold -hold_margin $hold_margin
-unset_clock_uncertainty -hold $macro_clock_pins
+repair_hold
 
 set repaired {}
 foreach inst [$block getInsts] {

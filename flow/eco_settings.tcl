@@ -4,8 +4,9 @@
 # sinks added to a buffered net go on its nearest net with room under the kit's fanout limit
 set fanout_limit 8
 
-# clock buffers under a new clock gate with more sinks than the limit
+# clock buffers under a new clock gate, as many levels as the tree gave this released gate of the same unit
 set eco_clock_buffer sg13g2_buf_8
+set clock_reference_gate u_regs.u_frames_gate.u_cell
 
 # spare cells
 # each group holds enough for a fix of about ten gates and two flops in one unit, with every input tied low
@@ -31,3 +32,8 @@ set spare_units {
   engine_control {^u_eq\.(u_ring|u_derotator|u_clock_gate)}
 }
 set spare_groups_per_unit 2
+
+# hold
+# registers whose data or scan input the ECO rewired get this much more hold margin in repair, since the
+# new gates' and buffers' clocks differ from the tree that release 1.0 balanced
+set eco_hold_margin 0.1

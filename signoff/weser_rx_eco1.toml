@@ -57,7 +57,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 768
+max = 773
 
 [[goal]]
 figure = "cells_removed"
