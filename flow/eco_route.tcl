@@ -43,6 +43,15 @@ foreach inst [$block getInsts] {
   }
 }
 
+# nets that the ECO left alone are kept from repair too
+set kept_nets {}
+foreach net [$block getNets] {
+  if {![dict exists $touched [$net getName]] && ![$net isSpecial]} {
+    $net setDoNotTouch 1
+    lappend kept_nets $net
+  }
+}
+
 # global route of the changed nets, and repair on it
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer share} $layer_adjustments {
@@ -153,6 +162,9 @@ foreach inst [$block getInsts] {
 }
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+foreach net $kept_nets {
+  $net setDoNotTouch 0
 }
 save_stage 9c_route
 write_list $out/9c_route.added [lsort [dict keys $new_cells]]
