@@ -6,7 +6,8 @@ finding below shows a failing case, the change made to the plan, and the test or
 covers it. R1 to R9 come from the first review of the architecture, S1 to S5 from a
 second reading of the plan, and F1 to F9 from a review of the frozen design (its
 constraints, flow scripts, floorplan, power grid, equivalence setup, RTL clocking and run
-records) after run R03. Run names refer to the testbench runs listed in
+records) after run R03, and G1 to G3 from a review of release 1.0 after run R07, which
+rebuilt it once more from a clean checkout. Run names refer to the testbench runs listed in
 ``tb/README.rst`` and to the project's own scripts.
 
 .. list-table::
@@ -194,3 +195,26 @@ records) after run R03. Run names refer to the testbench runs listed in
      - The picture hides the wiring, colours the cells by unit and names the macros by
        role.
      - ``make final-picture`` on the R05 layout.
+   * - G1
+     - A rebuild of release 1.0 left 740 of 16,915 compare points of the sign-off's RTL
+       check to random cycles, where R05 and R07 left 744, while the README gave 744 as a
+       repeated figure.
+     - low
+     - The count depends on which points the check's solver settles in its time, so the
+       README gives the range seen and names the run of each figure.
+     - README; the RTL checks of R05, R07 and R08.
+   * - G2
+     - The README named the points that the RTL check leaves to random cycles but not
+       what the project's own equivalence jobs prove.
+     - low
+     - The README states each proof, which netlist it compares with which, its
+       assumptions, and what no proof covers.
+     - ``make equiv`` and ``make equiv-synth`` (CI); the sign-off's equiv and rtl checks.
+   * - G3
+     - The worst functional setup path, ``m_axis_tready`` into the demapper's skid-buffer
+       entries, ten cells deep with a select net of six loads (177 fF), leaves +0.667 ns
+       and is the first limit for a faster speed grade, which the plan did not say.
+     - low
+     - Recorded in the plan's timing budgets with the figure. Release 1.0 is not changed
+       for it.
+     - The path list of R05.

@@ -142,6 +142,35 @@ between ``clk`` and ``pclk`` inside the block are bounded by the block's own con
 (``constraints/``) and not by these files. The models are written in functional mode only, so
 scan shift at the chip is timed flat, on the netlist and the SPEF.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the read-only register ``ERASED_LAST`` at 0x01C and reads 0x5752_0002 in
+``ID`` and in the low word of ``vendor_n_imp_id``, so software tells the releases apart by
+``ID[15:0]``. The site controller can read ``ERASED_LAST`` once the slot's soft bits have
+left, or at any later time before the next drain ends: bits [5:0] name the carriers whose
+burst was erased, and bits [31:16] equal ``FRAMES[15:0]`` when the register belongs to the
+last drain. Nothing else at the ports changes.
+
+The ECO keeps the pins, their order, the outline and the place of every cell of release
+1.0, so the abstract of release 1.1 equals that of release 1.0 line for line
+(``make eco-read-views``). The new logic, its buffers and the spare cells sit in free sites
+of the base layers, so release 1.1 needs a new set of all masks. The chip takes the new
+GDS, netlist, SPEF and timing models, which ``make views`` writes into ``build/eco/views``.
+
+Spare cells for the next fix. Ten groups of spare cells stand over the units that a fix is
+most likely to touch, two over each of the registers, the error-record bank, the sequencer,
+the demapper and the engine's control. They are named ``spare_UNIT_N_K`` (for example
+``spare_demapper_1_14`` is a scan flop of the second group over the demapper), and each
+group holds two inverters, two buffers, three NAND2, three NOR2, one AOI21, one OAI21, one
+MUX2, one XOR2 and two scan flops, with every input on a ``tielo`` cell named
+``spare_UNIT_N_tieK``. A metal-only fix takes the nearest group: it disconnects the inputs
+that it needs from their tie, wires them and the outputs on Metal2 to Metal5, and leaves the
+base layers alone. A spare flop that a fix uses needs its ``CLK`` on a leaf net of the clock
+gate of its new neighbours and its ``RESET_B`` on the reset net of those flops, and it joins
+a scan chain between two flops of that chain, with the chain lengths in the scan shift run
+updated. Spare flops keep their clock tied off until then and are on no chain.
+
 Not checked
 -----------
 
