@@ -318,7 +318,7 @@ eco-gds: $(ECO)/$(TOP).gds
 
 # the project's own checks and the sign-off on the ECO's layout
 ECO_SIGNOFF_CONFIG := signoff/weser_rx_eco1.toml
-.PHONY: eco-signoff-run eco-scan-sim eco-x-check eco-clock-report eco-loop-report eco-check-floorplan eco-bench
+.PHONY: eco-picture eco-signoff-run eco-scan-sim eco-x-check eco-clock-report eco-loop-report eco-check-floorplan eco-bench
 eco-signoff-run: $(ECO)/design.json
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_OPTIONS)
 eco-scan-sim: $(ECO)/9_eco.odb
@@ -334,3 +334,10 @@ eco-check-floorplan: $(ECO)/9_eco.odb
 	@$(MAKE) --no-print-directory check-floorplan CHECK_PLACED=$(ECO)/9_eco CHECK_OUT=$(ECO)
 eco-bench: $(ECO)/design.json
 	signoff run $(ECO_SIGNOFF_CONFIG) --only $(BENCH_CHECKS)
+
+# picture of the ECO's layout, with the cells that it added marked
+eco-picture: $(ECO)/$(TOP)_eco.png
+$(ECO)/$(TOP)_eco.png: $(ECO)/9_eco.odb scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py $(ECO)/9_eco.def $@ 800 $(ECO)/9c_route.added > $(ECO)/picture.log 2>&1 \
+	  || { tail -20 $(ECO)/picture.log; exit 1; }
+	@cat $(ECO)/picture.log

@@ -9,6 +9,8 @@ import klayout.lay as lay
 
 def_file, png_file = sys.argv[1:3]
 width = int(sys.argv[3]) if len(sys.argv) > 3 else 800
+# an ECO's list of added cells, which are drawn over the units, spare cells apart
+added_file = sys.argv[4] if len(sys.argv) > 4 else None
 
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
 lef_files = [os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")] + sorted(
@@ -24,6 +26,10 @@ units = [
     ("apb", "APB and registers", r"u_apb\.|u_regs\.", "#3fb0b0"),
 ]
 other_colour = "#b8b8b8"
+added_colour = "#000000"
+spare_colour = "#e0218a"
+# added cells are small, so each is drawn this much larger on every side, in um
+added_mark = 6.0
 macro_roles = [
     (r"u_mf_ram\.u_macro$", "filter history"),
     (r"u_slot_buf\[(\d+)\]\.u_port\.u_sram\.u_macro$", "slot buffer {}"),
@@ -134,7 +140,8 @@ top = layout.create_cell("picture")
 unit_layers = {unit: layout.layer(index + 1, 0) for index, (unit, _, _, _) in enumerate(units)}
 other_layer, macro_layer, die_layer, region_layer, halo_layer, text_layer = [
     layout.layer(number, 0) for number in (20, 50, 60, 70, 89, 90)]
-legend_layers = [layout.layer(100 + index, 0) for index in range(len(units) + 1)]
+added_layer, spare_layer = layout.layer(30, 0), layout.layer(31, 0)
+legend_layers = [layout.layer(100 + index, 0) for index in range(len(units) + 3)]
 
 
 def box(x0, y0, x1, y1):
@@ -176,15 +183,29 @@ reach = round(closing / layout.dbu)
 for number, shapes in unit_shapes.items():
     top.shapes(number).insert(shapes.sized(reach).sized(-reach))
 
+# cells that an ECO added
+added = set()
+if added_file:
+    with open(added_file) as listing:
+        added = set(listing.read().split())
+    mark = round(added_mark / layout.dbu)
+    for name in added:
+        if name not in cells or physical_cells.match(cells[name][0]):
+            continue
+        layer = spare_layer if name.startswith("spare_") else added_layer
+        top.shapes(layer).insert(db.Box(*[round(value / layout.dbu) for value in cells[name][1]]).enlarged(mark, mark))
+
 # die and engine region
 top.shapes(die_layer).insert(box(*die))
 for region in regions.values():
     top.shapes(region_layer).insert(box(*region))
     text("engine region", (region[0] + region[2]) / 2, region[3] + 30, 28, halo=True)
 
-# legend below the die, in two rows
+# legend below the die, in two rows, or three for an ECO's picture
 entries = [(name, colour) for _, name, _, colour in units] + [("other cells", other_colour)]
-columns = (len(entries) + 1) // 2
+if added_file:
+    entries += [("added in release 1.1", added_colour), ("spare cells", spare_colour)]
+columns = 4 if len(entries) > 8 else (len(entries) + 1) // 2
 column_width = (die[2] - die[0]) / columns
 for index, (name, colour) in enumerate(entries):
     x = die[0] + (index % columns) * column_width
@@ -217,6 +238,8 @@ def show(index, fill, frame=None, line_width=0):
 for unit, _, _, colour in units:
     show(unit_layers[unit], colour)
 show(other_layer, other_colour)
+show(added_layer, added_colour)
+show(spare_layer, spare_colour)
 show(macro_layer, "#eeeeee", "#555555", line_width=1)
 show(die_layer, None, "#222222", line_width=1)
 show(region_layer, None, "#000000", line_width=2)
