@@ -220,11 +220,12 @@ foreach {name master_name pins} $eco_cells {
     set master_name [dict get $scan_twins $master_name]
   }
   set master [$db findMaster $master_name]
-  set inst [odb::dbInst_create $block $master $name]
+  # brackets in a register's name are escaped, as in the released database
+  set inst [odb::dbInst_create $block $master [string map {[ \\[ ] \\]} $name]]
   if {$inst eq "NULL"} {
     error "eco: cell $name exists already"
   }
-  lappend added $name
+  lappend added [$inst getName]
   lassign [dict get $places $name] x y
   $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED

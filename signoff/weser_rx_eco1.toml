@@ -125,8 +125,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
 
+# the patched bench's runs carry the folder of their case files, and the sign-off names them by it
 [power]
-workload = "test=workload"
+workload = "test=workload,cases=bench"
 
 # inputs that the interface defines as ignored
 [[allow]]
