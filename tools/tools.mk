@@ -30,6 +30,8 @@ prove = $(EQUIV) --config $(1)
 # $(call equivalence,NETLIST,FOLDER): NETLIST against the RTL in functional mode, with the scan outputs left out
 # the checker refuses symbolic links and inputs in its own folder, so it runs in the real FOLDER with its inputs in FOLDER/in
 EQUIV_JOB := tools/equiv_job.yaml
+# the synthesis stages that the checker takes as hints, those of the netlist's own synthesis
+EQUIV_STAGES ?= $(FLOW)/synth/stages
 EQUIV_LIBERTY = $(realpath $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/,\
   sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach size,256x48 512x64 64x64,sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)))
@@ -38,7 +40,7 @@ equivalence = rm -rf $(2) && mkdir -p $(2)/in && \
     --remove-port scan_out --findings $(2)/ref.findings -o $(2)/in/ref.v $(RTL_FILES) > $(2)/ref.log 2>&1 \
     || { tail -20 $(2)/ref.log; exit 1; }; \
   python3 tools/remove_ports.py $(1) $(2)/in/netlist.v scan_out && \
-  cp -r $(FLOW)/synth/stages $(2)/in/stages && \
+  cp -r $(EQUIV_STAGES) $(2)/in/stages && \
   liberty=$$(printf "'%s', " $(EQUIV_LIBERTY)) && \
   sed -e 's|@TOP@|$(TOP)|' -e "s|@LIBERTY@|$${liberty%, }|" $(EQUIV_JOB) > $(2)/job.yaml && \
   ( cd $$(realpath $(2)) && $(call prove,job.yaml) > equiv.log 2>&1 ); status=$$?; \
