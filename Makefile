@@ -214,7 +214,7 @@ signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_OPTIONS)
 
 # every CI step, each counted as passed or failed
-CI_STEPS ?= test-model test-unit bench bench-sizes place check-floorplan loop-report equiv early eco-bench
+CI_STEPS ?= test-model test-unit bench bench-sizes place check-floorplan loop-report equiv early eco-bench eco-equiv-synth
 ci:
 	@scripts/run_steps.sh $(CI_STEPS)
 
@@ -341,3 +341,10 @@ $(ECO)/$(TOP)_eco.png: $(ECO)/9_eco.odb scripts/layout_picture.py
 	$(PYTHON_EXE) scripts/layout_picture.py $(ECO)/9_eco.def $@ 800 $(ECO)/9c_route.added > $(ECO)/picture.log 2>&1 \
 	  || { tail -20 $(ECO)/picture.log; exit 1; }
 	@cat $(ECO)/picture.log
+
+# the patched RTL against its synthesized netlist, which the ECO's sign-off proves equal to the ECO's layout
+.PHONY: eco-equiv-synth
+eco-equiv-synth: RTL_FILES := $(ECO_RTL_FILES)
+eco-equiv-synth: EQUIV_STAGES := $(ECO)/synth/stages
+eco-equiv-synth: $(ECO)/synth/$(TOP).v
+	@$(call equivalence,$(ECO)/synth/$(TOP).v,$(ECO)/equiv/synth)
