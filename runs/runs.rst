@@ -17,11 +17,23 @@ r02 first full pass            sign-off   59,726    +0.676   0        +0.090    
 r03 capture flops at pins      sign-off   59,368    +0.757   0        +0.087    0      0        828,520
 r05 closing, gating, grid      sign-off   57,362    +0.667   0        +0.063    0      0        824,331
 r07 release 1.0                sign-off   57,362    +0.667   0        +0.063    0      0        824,331
+r08 ECO 1, nearest chain       ECO, part  n/a       n/a      n/a      -0.047 p  0      n/a      n/a
+r08 ECO 2, balanced chains     ECO, part  n/a       +0.745   0        -0.009 p  0      n/a      n/a
+r08 ECO 3, hold margin         ECO, part  n/a       +0.744   0        -0.013 p  0      n/a      n/a
+r08 ECO 4, clock levels        ECO, part  n/a       +0.744   0        +0.042 p  0      n/a      n/a
+r08 ECO 5, untouched nets      ECO, part  n/a       +0.661   0        +0.041 p  0      n/a      n/a
+r08 ECO 6, escaped names       ECO, part  57,721    +0.661   0        +0.063    0      n/a      830,135
+r09 release 1.0 rebuilt        sign-off   57,362    +0.667   0        +0.063    0      0        824,331
+r09 release 1.1 ECO            sign-off   57,721    +0.661   0        +0.063    0      0        830,135
 =============================  =========  ========  =======  =======  ========  =====  =======  =========
 
-``i``: ideal clocks and no hold repair, so not a finding. ``n/a``: the run did not reach
-that stage. At placement the design of R05 gives WNS +0.30 ns and TNS 0 in
+``i``: ideal clocks and no hold repair, so not a finding. ``p``: read while the new flops'
+nets had no parasitics (R08), so not comparable. ``ECO, part``: the ECO of release 1.1 on
+release 1.0's routed database, with some of the sign-off's checks (R08); the overflow
+column then gives the ECO router's violations. ``n/a``: the run did not reach
+that stage or did not read that figure. At placement the design of R05 gives WNS +0.30 ns and TNS 0 in
 the flow's own timing with ideal clocks. ``runs/signoff.csv`` holds
-the figures of R05 that the sign-off command compares on later runs; the command wrote it.
+the figures of R05 (``weser_rx``) and of R09's ECO (``weser_rx_eco1``) that the sign-off
+command compares on later runs; the command wrote it.
 R04 checked the project's own scripts and R06 read the hand-off views of R05's layout, so
 neither adds a row.

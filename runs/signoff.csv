@@ -13,3 +13,17 @@ weser_rx,setup_slack_ns,0.667378
 weser_rx,synth_cells,50246
 weser_rx,timed_endpoints,23408
 weser_rx,wire_length_um,3.11556e+06
+weser_rx_eco1,bench_slot_drain_cycles,1654
+weser_rx_eco1,cell_area_um2,830135
+weser_rx_eco1,core_area_um2,3.36656e+06
+weser_rx_eco1,die_area_um2,3.5987e+06
+weser_rx_eco1,excepted_endpoints,5882
+weser_rx_eco1,exceptions,10
+weser_rx_eco1,hold_slack_ns,0.063259
+weser_rx_eco1,max_delays_ns,8.695
+weser_rx_eco1,period_ns,8.695
+weser_rx_eco1,power_mw,10.9342
+weser_rx_eco1,setup_slack_ns,0.660979
+weser_rx_eco1,synth_cells,50520
+weser_rx_eco1,timed_endpoints,23574
+weser_rx_eco1,wire_length_um,3.15349e+06
