@@ -25,6 +25,7 @@ r08 ECO 5, untouched nets      ECO, part  n/a       +0.661   0        +0.041 p  
 r08 ECO 6, escaped names       ECO, part  57,721    +0.661   0        +0.063    0      n/a      830,135
 r09 release 1.0 rebuilt        sign-off   57,362    +0.667   0        +0.063    0      0        824,331
 r09 release 1.1 ECO            sign-off   57,721    +0.661   0        +0.063    0      0        830,135
+r10 release 1.1                sign-off   57,721    +0.661   0        +0.063    0      0        830,135
 =============================  =========  ========  =======  =======  ========  =====  =======  =========
 
 ``i``: ideal clocks and no hold repair, so not a finding. ``p``: read while the new flops'
