@@ -8,7 +8,9 @@ tree between commits ``8ca4f8a`` and ``4aca25b``. The commit named in each parag
 the fix that followed. The ECO's bounds (``cells_added`` at most 773, ``cells_removed`` at
 most 523, no cell moved or resized) were written into the plan and the configuration during
 these rounds and before the closing run, from the patch's synthesis and the spare set; the
-first round had already shown 556 cells added and 183 removed.
+first round had already shown 556 cells added and 183 removed. ``cells_added`` was first
+set at 768 with three clock buffers and raised to 773 in round 4, when the new gates got
+three buffer levels (eight buffers); it was not changed after that.
 
 Round 1, nearest-flop stitching. Each new flop joined the chain of its nearest
 clk flop. The frozen, equivalence, structure, crossing and electrical checks passed, and the
