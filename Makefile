@@ -15,7 +15,7 @@ RTL_FILES ?=
 RTL_INCLUDES ?=
 # top-level parameters for a trial synthesis, such as FF_TAPS=2
 PARAMETERS ?=
-CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/ports.sdc
+CONSTRAINTS := constraints/core_period.sdc constraints/func.sdc constraints/shift.sdc constraints/ports.sdc
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(CONSTRAINTS)
 
 .PHONY: all synth floorplan place cts route final gds views picture final-picture check-floorplan loop-report clock-report clean FORCE \
@@ -27,55 +27,35 @@ all: place
 stamp = @mkdir -p $(@D); { sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new; \
   if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
+# synthesis
 $(FLOW)/synth.stamp: FORCE
 	$(call stamp,$(RTL_FILES) $(SYNTH_SCRIPT) $(CONSTRAINTS),$(TOP) $(RTL_INCLUDES) $(PARAMETERS) $(SYNTH_VERSION))
-$(FLOW)/1_setup.stamp: $(FLOW)/synth/$(TOP).v FORCE
-	$(call stamp,$< $(FLOW_COMMON),$(PNR_VERSION))
-$(FLOW)/2_floorplan.stamp: $(FLOW)/1_setup.odb FORCE
-	$(call stamp,$< $(FLOW_COMMON) flow/floorplan.tcl,$(PNR_VERSION))
-$(FLOW)/3_scan.stamp: $(FLOW)/2_floorplan.odb FORCE
-	$(call stamp,$< $(FLOW_COMMON) flow/scan.tcl,$(PNR_VERSION))
-$(FLOW)/4_pdn.stamp: $(FLOW)/3_scan.odb FORCE
-	$(call stamp,$< $(FLOW_COMMON) flow/pdn.tcl,$(PNR_VERSION))
-$(FLOW)/5_place.stamp: $(FLOW)/4_pdn.odb FORCE
-	$(call stamp,$< $(FLOW_COMMON) flow/place.tcl,$(PNR_VERSION))
-$(FLOW)/6_cts.stamp: $(FLOW)/5_place.odb FORCE
-	$(call stamp,$< $(FLOW_COMMON) flow/cts.tcl,$(PNR_VERSION))
-$(FLOW)/7_route.stamp: $(FLOW)/6_cts.odb FORCE
-	$(call stamp,$< $(FLOW_COMMON) flow/route.tcl,$(PNR_VERSION))
-$(FLOW)/8_final.stamp: $(FLOW)/7_route.odb FORCE
-	$(call stamp,$< $(FLOW_COMMON) flow/final.tcl,$(PNR_VERSION))
-$(FLOW)/gds.stamp: $(FLOW)/8_final.odb FORCE
-	$(call stamp,$(FLOW)/8_final.def flow/gds.py,$(shell $(KLAYOUT) -v))
-
-# synthesis
 synth: $(FLOW)/synth/$(TOP).v
 $(FLOW)/synth/$(TOP).v: $(FLOW)/synth.stamp
 	@test -n "$(RTL_FILES)" || { echo "no RTL: give design.json or RTL_FILES"; exit 1; }
 	$(call synthesize,$(FLOW)/synth,constraints/func.sdc)
 
 # layout stages
-$(FLOW)/1_setup.odb: $(FLOW)/1_setup.stamp
-	$(call route_script,flow/setup.tcl,$(FLOW)/1_setup.log,FLOW_OUT=$(FLOW) NETLIST=$(FLOW)/synth/$(TOP).v)
-$(FLOW)/2_floorplan.odb: $(FLOW)/2_floorplan.stamp
-	$(call route_script,flow/floorplan.tcl,$(FLOW)/2_floorplan.log,FLOW_OUT=$(FLOW) FLOW_FROM=$(FLOW)/1_setup.odb)
-$(FLOW)/3_scan.odb: $(FLOW)/3_scan.stamp
-	$(call route_script,flow/scan.tcl,$(FLOW)/3_scan.log,FLOW_OUT=$(FLOW) FLOW_FROM=$(FLOW)/2_floorplan.odb)
-$(FLOW)/4_pdn.odb: $(FLOW)/4_pdn.stamp
-	$(call route_script,flow/pdn.tcl,$(FLOW)/4_pdn.log,FLOW_OUT=$(FLOW) FLOW_FROM=$(FLOW)/3_scan.odb)
-$(FLOW)/5_place.odb: $(FLOW)/5_place.stamp
-	$(call route_script,flow/place.tcl,$(FLOW)/5_place.log,FLOW_OUT=$(FLOW) FLOW_FROM=$(FLOW)/4_pdn.odb)
-$(FLOW)/6_cts.odb: $(FLOW)/6_cts.stamp
-	$(call route_script,flow/cts.tcl,$(FLOW)/6_cts.log,FLOW_OUT=$(FLOW) FLOW_FROM=$(FLOW)/5_place.odb)
-$(FLOW)/7_route.odb: $(FLOW)/7_route.stamp
-	$(call route_script,flow/route.tcl,$(FLOW)/7_route.log,FLOW_OUT=$(FLOW) FLOW_FROM=$(FLOW)/6_cts.odb)
-$(FLOW)/8_final.odb: $(FLOW)/8_final.stamp
-	$(call route_script,flow/final.tcl,$(FLOW)/8_final.log,FLOW_OUT=$(FLOW) FLOW_FROM=$(FLOW)/7_route.odb)
-
-# layout merged with the cells' own layouts
-$(FLOW)/$(TOP).gds: $(FLOW)/gds.stamp
-	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(FLOW)/8_final.def -rd gds_file=$@ -rd top=$(TOP) \
-	  > $(FLOW)/gds.log 2>&1 || { tail -20 $(FLOW)/gds.log; exit 1; }
+# $(call layout_rules,FOLDER,FILES,VARIABLES): the stages of one layout from FOLDER/synth, each saving its database
+# FILES are read by every stage beside the common ones, and VARIABLES go to every session
+LAYOUT_STAGES := 1_setup:setup 2_floorplan:floorplan:1_setup 3_scan:scan:2_floorplan 4_pdn:pdn:3_scan \
+  5_place:place:4_pdn 6_cts:cts:5_place 7_route:route:6_cts 8_final:final:7_route
+# $(call layout_stage,FOLDER,STAGE,SCRIPT,PREVIOUS,FILES,VARIABLES)
+define layout_stage
+$(1)/$(2).stamp: $(if $(4),$(1)/$(4).odb,$(1)/synth/$(TOP).v) FORCE
+	$$(call stamp,$$< $(FLOW_COMMON) $(5)$(if $(4), flow/$(3).tcl),$$(PNR_VERSION))
+$(1)/$(2).odb: $(1)/$(2).stamp
+	$$(call route_script,flow/$(3).tcl,$(1)/$(2).log,$(6) FLOW_OUT=$(1) $(if $(4),FLOW_FROM=$(1)/$(4).odb,NETLIST=$(1)/synth/$(TOP).v))
+endef
+define layout_rules
+$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(1),$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage))),$(2),$(3))))
+$(1)/gds.stamp: $(1)/8_final.odb FORCE
+	$$(call stamp,$(1)/8_final.def flow/gds.py,$$(shell $$(KLAYOUT) -v))
+$(1)/$(TOP).gds: $(1)/gds.stamp
+	$$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(1)/8_final.def -rd gds_file=$$@ -rd top=$$(TOP) \
+	  > $(1)/gds.log 2>&1 || { tail -20 $(1)/gds.log; exit 1; }
+endef
+$(eval $(call layout_rules,$(FLOW),,))
 
 floorplan: $(FLOW)/4_pdn.odb
 place: $(FLOW)/5_place.odb
@@ -93,15 +73,15 @@ VIEW_MODES := func shift
 view_files = $(addprefix $(1)/$(TOP),.lef .v _pg.v .spef .gds) \
   $(foreach mode,$(VIEW_MODES),$(1)/$(TOP)_$(mode).sdc) $(foreach corner,$(VIEW_CORNERS),$(1)/$(TOP)_$(corner).lib)
 
-# $(call view_rules,FOLDER,DATABASE,GDS): the views of one layout
+# $(call view_rules,FOLDER,DATABASE,GDS,VARIABLES): the views of one layout
 define view_rules
 $(1)/$(TOP).lef $(1)/$(TOP).v $(1)/$(TOP)_pg.v $(1)/$(TOP).spef &: $(2) flow/views.tcl flow/settings.tcl
 	@mkdir -p $(1)
-	$$(call route_script,flow/views.tcl,$(1)/block.log,FLOW_FROM=$(2) VIEWS_OUT=$(1) VIEWS_STEP=block)
+	$$(call route_script,flow/views.tcl,$(1)/block.log,$(4) FLOW_FROM=$(2) VIEWS_OUT=$(1) VIEWS_STEP=block)
 $(foreach mode,$(VIEW_MODES),$(1)/$(TOP)_$(mode).sdc): $(1)/$(TOP)_%.sdc: $(1)/$(TOP).spef flow/views.tcl $(FLOW_COMMON)
-	$$(call route_script,flow/views.tcl,$(1)/$$*.log,FLOW_FROM=$(2) VIEWS_OUT=$(1) VIEWS_STEP=$$*)
+	$$(call route_script,flow/views.tcl,$(1)/$$*.log,$(4) FLOW_FROM=$(2) VIEWS_OUT=$(1) VIEWS_STEP=$$*)
 $(foreach corner,$(VIEW_CORNERS),$(1)/$(TOP)_$(corner).lib): $(1)/$(TOP)_%.lib: $(1)/$(TOP).spef flow/views.tcl $(FLOW_COMMON)
-	$$(call route_script,flow/views.tcl,$(1)/$$*.log,FLOW_FROM=$(2) VIEWS_OUT=$(1) VIEWS_STEP=$$*)
+	$$(call route_script,flow/views.tcl,$(1)/$$*.log,$(4) FLOW_FROM=$(2) VIEWS_OUT=$(1) VIEWS_STEP=$$*)
 $(1)/$(TOP).gds: $(3)
 	@mkdir -p $(1)
 	cp $$< $$@
@@ -143,10 +123,12 @@ $(FLOW)/$(TOP)_final.png: $(FLOW)/8_final.odb scripts/layout_picture.py
 # checks
 # the floorplan check reads the netlist as it entered placement and the placed design
 CHECK_OUT ?= $(FLOW)
+CHECK_FLOORPLAN ?= $(FLOW)/3_scan
+CHECK_VARIABLES ?=
 CHECK_PLACED ?= $(FLOW)/5_place
 check-floorplan: $(CHECK_PLACED).odb
 	@$(call route_check,scripts/check_floorplan.tcl,$(CHECK_OUT)/check_floorplan.log,\
-	  FLOW_OUT=$(CHECK_OUT) CHECK_FLOORPLAN_DEF=$(FLOW)/3_scan.def CHECK_PLACED_DEF=$(CHECK_PLACED).def)
+	  $(CHECK_VARIABLES) FLOW_OUT=$(CHECK_OUT) CHECK_FLOORPLAN_DEF=$(CHECK_FLOORPLAN).def CHECK_PLACED_DEF=$(CHECK_PLACED).def)
 
 # the decision loop and lms ring of a design, the placed one unless named
 # a routed design is timed on the slow corner's parasitics from the last sign-off run, and fails without them
@@ -154,7 +136,7 @@ LOOP_DESIGN ?= $(FLOW)/5_place.odb
 LOOP_SPEF ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))/parasitics/slow_1p08V_125C.spef
 loop-report: $(LOOP_DESIGN)
 	@$(call route_check,scripts/loop_report.tcl,$(CHECK_OUT)/loop_report.log,\
-	  FLOW_OUT=$(CHECK_OUT) LOOP_DESIGN=$(LOOP_DESIGN) LOOP_SPEF=$(LOOP_SPEF))
+	  $(CHECK_VARIABLES) FLOW_OUT=$(CHECK_OUT) LOOP_DESIGN=$(LOOP_DESIGN) LOOP_SPEF=$(LOOP_SPEF))
 
 # equivalence with the RTL
 .PHONY: equiv equiv-synth
@@ -166,7 +148,7 @@ equiv-synth: $(FLOW)/synth/$(TOP).v
 # insertion delay, skew and utilization of a design with its tree, the final one unless named, and its flops by gating domain
 CLOCK_DESIGN ?= $(FLOW)/8_final.odb
 clock-report: $(CLOCK_DESIGN)
-	@$(call route_check,scripts/clock_report.tcl,$(CHECK_OUT)/clock_report.log,FLOW_OUT=$(CHECK_OUT) CLOCK_DESIGN=$(CLOCK_DESIGN))
+	@$(call route_check,scripts/clock_report.tcl,$(CHECK_OUT)/clock_report.log,$(CHECK_VARIABLES) FLOW_OUT=$(CHECK_OUT) CLOCK_DESIGN=$(CLOCK_DESIGN))
 
 # model and unit tests
 test-model:
@@ -348,3 +330,63 @@ eco-equiv-synth: RTL_FILES := $(ECO_RTL_FILES)
 eco-equiv-synth: EQUIV_STAGES := $(ECO)/synth/stages
 eco-equiv-synth: $(ECO)/synth/$(TOP).v
 	@$(call equivalence,$(ECO)/synth/$(TOP).v,$(ECO)/equiv/synth)
+
+# release 1.2, the 130 MHz grade of release 1.1
+# the patched RTL as a new layout in the frozen outline with release 1.1's pins, built with the grade's period and settings
+GRADE := build/g130
+GRADE_PERIOD := 7.692
+GRADE_SETTINGS := flow/grade_130.tcl
+GRADE_PINS := $(ECO)/9_eco.def
+GRADE_VARIABLES := CORE_PERIOD=$(GRADE_PERIOD) GRADE_SETTINGS=$(GRADE_SETTINGS) PINS_DEF=$(GRADE_PINS)
+GRADE_SIGNOFF_CONFIG := signoff/weser_rx_130.toml
+$(GRADE)/synth.stamp: $(ECO)/src.done FORCE
+	$(call stamp,$(ECO_RTL_FILES) $(SYNTH_SCRIPT) $(CONSTRAINTS),$(TOP) $(RTL_INCLUDES) $(PARAMETERS) $(SYNTH_VERSION) CORE_PERIOD=$(GRADE_PERIOD))
+$(GRADE)/synth/$(TOP).v: RTL_FILES := $(ECO_RTL_FILES)
+$(GRADE)/synth/$(TOP).v: $(GRADE)/synth.stamp
+	export CORE_PERIOD=$(GRADE_PERIOD) && $(call synthesize,$(GRADE)/synth,constraints/func.sdc)
+$(GRADE)/1_setup.stamp: $(ECO)/9_eco.odb
+$(eval $(call layout_rules,$(GRADE),$(GRADE_SETTINGS) $(GRADE_PINS),$(GRADE_VARIABLES)))
+$(GRADE)/design.json: $(ECO)/design.json scripts/grade_design.py
+	python3 scripts/grade_design.py $< --period $(GRADE_PERIOD) --output $@
+.PHONY: g130-synth g130-floorplan g130-place g130-cts g130-route g130-final g130-gds g130-design
+g130-synth: $(GRADE)/synth/$(TOP).v
+g130-floorplan: $(GRADE)/4_pdn.odb
+g130-place: $(GRADE)/5_place.odb
+g130-cts: $(GRADE)/6_cts.odb
+g130-route: $(GRADE)/7_route.odb
+g130-final: $(GRADE)/8_final.odb
+g130-gds: $(GRADE)/$(TOP).gds
+g130-design: $(GRADE)/design.json
+
+# the grade's views, its own checks and its sign-off
+GRADE_VIEWS := $(GRADE)/views
+$(eval $(call view_rules,$(GRADE_VIEWS),$(GRADE)/8_final.odb,$(GRADE)/$(TOP).gds,$(GRADE_VARIABLES)))
+GRADE_VIEW_FILES := $(call view_files,$(GRADE_VIEWS))
+views: $(GRADE_VIEW_FILES)
+.PHONY: g130-views g130-read-views g130-signoff-run g130-early g130-scan-sim g130-x-check g130-clock-report \
+  g130-loop-report g130-check-floorplan g130-picture
+g130-views: $(GRADE_VIEW_FILES)
+g130-read-views: $(GRADE_VIEW_FILES) $(ECO_VIEW_FILES)
+	python3 scripts/read_views.py $(GRADE_VIEWS) --config $(GRADE_SIGNOFF_CONFIG) --same-pins $(ECO_VIEWS)/$(TOP).lef
+g130-signoff-run: $(GRADE)/design.json $(ECO)/9_eco.odb
+	signoff run $(GRADE_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_OPTIONS)
+g130-early: $(GRADE)/design.json $(GRADE)/5_place.odb
+	signoff run $(GRADE_SIGNOFF_CONFIG) --early $(GRADE)/5_place.def
+g130-scan-sim: $(GRADE)/8_final.odb
+	@$(MAKE) --no-print-directory scan-sim GATE_NETLIST=$(GRADE)/8_final.v SCAN_NETLIST=$(GRADE)/5_place.v \
+	  SCAN_LOG=$(GRADE)/5_place.log SCANSIM_OUT=build/scansim_g130
+g130-x-check: $(GRADE)/8_final.odb
+	@$(MAKE) --no-print-directory x-check GATE_NETLIST=$(GRADE)/8_final.v SCANSIM_OUT=build/scansim_g130 X_CHECK_ID=57520002
+g130-clock-report: $(GRADE)/8_final.odb
+	@$(MAKE) --no-print-directory clock-report CLOCK_DESIGN=$(GRADE)/8_final.odb CHECK_OUT=$(GRADE) CHECK_VARIABLES="$(GRADE_VARIABLES)"
+g130-loop-report: $(GRADE)/8_final.odb
+	@$(MAKE) --no-print-directory loop-report LOOP_DESIGN=$(GRADE)/8_final.odb CHECK_OUT=$(GRADE) \
+	  SIGNOFF_CONFIG=$(GRADE_SIGNOFF_CONFIG) CHECK_VARIABLES="$(GRADE_VARIABLES)"
+g130-check-floorplan: $(GRADE)/5_place.odb
+	@$(MAKE) --no-print-directory check-floorplan CHECK_PLACED=$(GRADE)/$(or $(GRADE_CHECKED),8_final) CHECK_OUT=$(GRADE) \
+	  CHECK_FLOORPLAN=$(GRADE)/3_scan CHECK_VARIABLES="$(GRADE_VARIABLES)"
+g130-picture: $(GRADE)/$(TOP)_final.png
+$(GRADE)/$(TOP)_final.png: $(GRADE)/8_final.odb scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py $(GRADE)/8_final.def $@ 800 > $(GRADE)/final_picture.log 2>&1 \
+	  || { tail -20 $(GRADE)/final_picture.log; exit 1; }
+	@cat $(GRADE)/final_picture.log

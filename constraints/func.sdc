@@ -3,9 +3,10 @@ if {![info exists ::clock_tree_built]} {
 }
 
 # core clock
-set clk_period 8.695
+source [file join [file dirname [info script]] core_period.sdc]
+set clk_period $core_period
 create_clock -name clk -period $clk_period [get_ports clk]
-set_clock_uncertainty -setup 0.261 [get_clocks clk]
+set_clock_uncertainty -setup [format %.3f [expr {0.03 * $clk_period}]] [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 # apb clock

@@ -64,18 +64,18 @@ set_output_delay {*}$pclk_outside -min 0.0 [get_ports {scan_out[7]}]
 
 # resets
 # rst_n and presetn are asynchronous and released through rst_sync, so they keep only a bound of one core period
-set_max_delay 8.695 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # the same resets have no hold check, since their release is retimed inside
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # apb to core crossing
 # requests cross on a level through sync2 while address and data stay held, so one core period bounds them
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # the held words change only while no request is pending, so they need no hold check
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # core to apb crossing
 # the acknowledge and the core reset level cross through sync2 and the read data is held under them, so one core period bounds them
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # the read data changes only while the acknowledge is low, so it needs no hold check
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -3,6 +3,7 @@ if {![info exists ::clock_tree_built]} {
 }
 
 # core clock, shifting
+source [file join [file dirname [info script]] core_period.sdc]
 set clk_period 40.0
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 1.2 [get_clocks clk]

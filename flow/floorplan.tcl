@@ -243,9 +243,37 @@ set ports_south {pclk presetn paddr[*] psel penable pwrite pwdata[*] pstrb[*] pp
 set_io_pin_constraint -pin_names $ports_west -region left:$y0-$filter_y
 set_io_pin_constraint -pin_names $ports_east -region right:[expr {$south_upper + $slot_height}]-$north_lower
 set_io_pin_constraint -pin_names $ports_south -region bottom:$x0-[expr {$state_x - $macro_halo}]
-foreach {port x} $corner_pins {
-  place_pin -pin_name $port -layer [lindex $pin_layers 1] -location [list $x 0] -force_to_die_boundary
+if {[info exists ::env(PINS_DEF)]} {
+  set file [open $::env(PINS_DEF)]
+  set text [read $file]
+  close $file
+  regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pins_text
+  set copied 0
+  foreach entry [regexp -all -inline {\n\s+- [^;]*;} $pins_text] {
+    if {![regexp {^\s+- (\S+) \+ NET} $entry -> name] || [string match "*SPECIAL*" $entry]} continue
+    set name [string map {\\ {}} $name]
+    if {![regexp {LAYER (\S+) \( (\S+) (\S+) \) \( (\S+) (\S+) \).*\+ (?:PLACED|FIXED) \( (\S+) (\S+) \) N ;} $entry -> layer left bottom right top x y]} {
+      error "floorplan: pin $name in $::env(PINS_DEF) has no placed shape in the N orientation"
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "floorplan: pin $name of $::env(PINS_DEF) is no port of the design"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] [expr {$x + $left}] [expr {$y + $bottom}] [expr {$x + $right}] [expr {$y + $top}]
+    $bpin setPlacementStatus PLACED
+    incr copied
+  }
+  set ports [llength [lsearch -all -inline -not -regexp [lmap bterm [$block getBTerms] { $bterm getSigType }] {POWER|GROUND}]]
+  if {$copied != $ports} {
+    error "floorplan: $copied pins copied from $::env(PINS_DEF) for $ports ports"
+  }
+  puts "floorplan: $copied pins copied from $::env(PINS_DEF)"
+} else {
+  foreach {port x} $corner_pins {
+    place_pin -pin_name $port -layer [lindex $pin_layers 1] -location [list $x 0] -force_to_die_boundary
+  }
+  place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1]
 }
-place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1]
 
 save_stage 2_floorplan

@@ -97,3 +97,10 @@ set antenna_margin 10
 # detailed routing starts only from a global route whose worst setup and hold slacks reach this
 set route_start_slack -0.1
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# speed grade
+# a grade's own file changes only the settings that its paths call for, and the grade keeps the pins of the
+# release whose place it takes on the chip, read from that release's DEF
+if {[info exists ::env(GRADE_SETTINGS)]} {
+  source $::env(GRADE_SETTINGS)
+}
