@@ -196,7 +196,7 @@ signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_OPTIONS)
 
 # every CI step, each counted as passed or failed
-CI_STEPS ?= test-model test-unit bench bench-sizes place check-floorplan loop-report equiv early eco-bench eco-equiv-synth
+CI_STEPS ?= test-model test-unit bench bench-sizes place check-floorplan loop-report equiv early eco-bench eco-unit eco-equiv-synth
 ci:
 	@scripts/run_steps.sh $(CI_STEPS)
 
@@ -330,6 +330,28 @@ eco-equiv-synth: RTL_FILES := $(ECO_RTL_FILES)
 eco-equiv-synth: EQUIV_STAGES := $(ECO)/synth/stages
 eco-equiv-synth: $(ECO)/synth/$(TOP).v
 	@$(call equivalence,$(ECO)/synth/$(TOP).v,$(ECO)/equiv/synth)
+
+# release 1.1's unit tests in the patched copy, those whose file list names an RTL file that the patches change and
+# that of ERASED_LAST
+# the copy holds release 1.0's vectors, so each unit's patched generator writes them again first
+ECO_RTL_CHANGED := $(shell sed -n 's|^+++ b/\(rtl/[^[:space:]]*\).*|\1|p' $(ECO_PATCHES))
+ECO_UNITS := $(sort erased_last $(patsubst tests/unit/%/files.f,%,\
+  $(if $(ECO_RTL_CHANGED),$(shell grep -lxF $(addprefix -e ,$(ECO_RTL_CHANGED)) tests/unit/*/files.f))))
+.PHONY: eco-unit
+eco-unit: $(ECO)/src.done
+	@mkdir -p $(ECO)/unit; failed=0; \
+	for unit in $(ECO_UNITS); do \
+	  log=$(CURDIR)/$(ECO)/unit/$$unit.log; \
+	  ( cd $(ECO_SRC) && if [ -f tests/unit/$$unit/gen_vectors.py ]; then \
+	      rm -rf tests/cases/unit_$$unit && python3 tests/unit/$$unit/gen_vectors.py || exit 1; fi && \
+	    $(call unit_test,$${unit},) ) > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && tail -1 $$log | grep -q ': [1-9][0-9]* passed, 0 failed$$'; then \
+	    echo "PASS $$(tail -1 $$log)"; \
+	  else \
+	    echo "FAIL $$unit"; tail -20 $$log | sed 's/^/    /'; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ]
 
 # release 1.2, the 130 MHz grade of release 1.1
 # the patched RTL as a new layout in the frozen outline with release 1.1's pins, built with the grade's period and settings
