@@ -412,3 +412,21 @@ $(GRADE)/$(TOP)_final.png: $(GRADE)/8_final.odb scripts/layout_picture.py
 	$(PYTHON_EXE) scripts/layout_picture.py $(GRADE)/8_final.def $@ 800 > $(GRADE)/final_picture.log 2>&1 \
 	  || { tail -20 $(GRADE)/final_picture.log; exit 1; }
 	@cat $(GRADE)/final_picture.log
+
+# flow slack against the sign-off's at the sign-off's worst endpoints of each mode, corner and check, and at the flow's
+# worst paths between registers, on the grade's routed database
+# the flow's view has the kit's Liberty and the router's extraction, the sign-off's view its Liberty and SPEF
+CORRELATION_SIGNOFF ?= build/signoff/weser_rx_130
+.PHONY: g130-correlation
+g130-correlation: $(GRADE)/8_final.odb scripts/flow_slack.tcl scripts/correlation.py
+	python3 scripts/correlation.py endpoints $(CORRELATION_SIGNOFF)/timing --output $(GRADE)/correlation_endpoints.tsv
+	for mode in func shift; do \
+	  $(call route_script,scripts/flow_slack.tcl,$(GRADE)/flow_slack_$$mode.log,$(GRADE_VARIABLES) FLOW_FROM=$(GRADE)/8_final.odb \
+	    SLACK_MODE=$$mode SLACK_VIEW=flow SLACK_ENDPOINTS=$(GRADE)/correlation_endpoints.tsv SLACK_OUT=$(GRADE)/flow_slack_$$mode.tsv); \
+	  $(call route_script,scripts/flow_slack.tcl,$(GRADE)/signoff_slack_$$mode.log,$(GRADE_VARIABLES) FLOW_FROM=$(GRADE)/8_final.odb \
+	    SLACK_MODE=$$mode SLACK_VIEW=signoff SLACK_SPEF=$(CORRELATION_SIGNOFF)/parasitics \
+	    SLACK_ENDPOINTS=$(GRADE)/correlation_endpoints.tsv SLACK_REGISTERS=$(GRADE)/flow_slack_$$mode.tsv \
+	    SLACK_OUT=$(GRADE)/signoff_slack_$$mode.tsv); \
+	done
+	python3 scripts/correlation.py table $(CORRELATION_SIGNOFF)/timing --flow $(GRADE)/flow_slack_func.tsv $(GRADE)/flow_slack_shift.tsv \
+	  --signoff-view $(GRADE)/signoff_slack_func.tsv $(GRADE)/signoff_slack_shift.tsv | tee $(GRADE)/correlation.txt

@@ -147,4 +147,32 @@ foreach {name pattern} [list "decision loop" $loop_cells "lms ring" $ring_cells]
     [expr {double($x1 - $x0) / $dbu}] [expr {double($y1 - $y0) / $dbu}] \
     [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
 }
+
+# port and memory paths of the core clock, for the run records
+puts ""
+puts [format "%-20s %12s  %s" paths "slack (ns)" "worst path"]
+set memory_outputs {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend memory_outputs [sta::db_inst_to_sta $inst]
+  }
+}
+foreach {name from to} [list \
+  "ready into demap" [get_ports m_axis_tready] {} \
+  "soft-bit outputs" {} [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}] \
+  "sample inputs" [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid}] {} \
+  "memory reads" $memory_outputs {}] {
+  set options [list -path_delay max -group_path_count 1 -sort_by_slack]
+  if {[llength $from]} { lappend options -from $from }
+  if {[llength $to]} { lappend options -to $to }
+  set paths [find_timing_paths {*}$options]
+  if {![llength $paths]} {
+    puts "loop report: no timed path for the $name"
+    incr missing
+    continue
+  }
+  set worst [lindex $paths 0]
+  puts [format "%-20s %12.3f  %s to %s" $name [get_property $worst slack] \
+    [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+}
 exit [expr {$missing > 0}]
