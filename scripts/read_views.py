@@ -51,13 +51,17 @@ def expand(pattern, names):
 
 
 # expectations
-def read_expectations(root):
+def read_expectations(root, config_path):
     with open(os.path.join(root, "flow", "settings.tcl")) as file:
         width, height = map(float, re.search(r"set die_frozen \{(\S+) (\S+)\}", file.read()).groups())
     entries = {"clock": [], "port": []}
     unread = []
-    for name in ["weser_rx.limits.toml", "weser_rx.toml"]:
-        with open(os.path.join(root, "signoff", name), "rb") as file:
+    with open(os.path.join(root, config_path), "rb") as file:
+        top = tomllib.load(file)
+    includes = top.get("include", [])
+    includes = [includes] if isinstance(includes, str) else includes
+    for name in includes + [config_path]:
+        with open(os.path.join(root, name), "rb") as file:
             config = tomllib.load(file)
         for kind in entries:
             entries[kind] += config.get("timing", {}).get(kind, [])
@@ -609,14 +613,46 @@ def check_same_lef(path, reference):
             + (f", {len(differing)} differ" if differing else ""))
 
 
+def check_same_pins(path, reference):
+    """Pins, outline and obstructions equal an earlier release's, whose place on the chip this layout takes."""
+    print(f"\n== abstract's pins and obstructions against {reference}")
+    try:
+        macro = read_lef(path)
+        earlier = read_lef(reference)
+        with open(path) as file:
+            lines = file.read().splitlines()
+        with open(reference) as file:
+            earlier_lines = file.read().splitlines()
+    except OSError as error:
+        verdict(False, f"abstracts read ({error})")
+        return
+    verdict(macro.get("size") == earlier.get("size"), f"size {macro.get('size')} against {earlier.get('size')}")
+    names = sorted(set(macro["pins"]) | set(earlier["pins"]))
+    moved = [name for name in names if macro["pins"].get(name) != earlier["pins"].get(name)]
+    verdict(not moved, f"{len(names) - len(moved)} of {len(names)} pins equal in direction, use, layers and shapes"
+            + (f", not {moved[:6]}" if moved else ""))
+    layers = sorted(set(macro["obstructions"]) | set(earlier["obstructions"]))
+    changed = [layer for layer in layers if sorted(macro["obstructions"].get(layer, [])) != sorted(earlier["obstructions"].get(layer, []))]
+    verdict(not changed, f"obstructions equal on {len(layers) - len(changed)} of {len(layers)} layers"
+            + (f", not on {changed}" if changed else ""))
+    # what else differs, by its first keyword, for the views' reading in the documents
+    kinds = {}
+    for line in sorted(set(lines) ^ set(earlier_lines)):
+        word = line.split()[0] if line.split() else "(blank)"
+        kinds[word] = kinds.get(word, 0) + 1
+    print("    other lines that differ, by keyword: " + (", ".join(f"{word} {count}" for word, count in sorted(kinds.items())) or "none"))
+
+
 def main():
     parser = argparse.ArgumentParser(description=f"Read the hand-off views of {TOP} as the chip does.")
     parser.add_argument("views", nargs="?", default="build/flow/views")
     parser.add_argument("--root", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+    parser.add_argument("--config", default="signoff/weser_rx.toml", help="sign-off configuration whose limits the views meet")
     parser.add_argument("--same-lef", help="abstract of an earlier release that this one must equal, line for line")
+    parser.add_argument("--same-pins", help="abstract of an earlier release whose size, pins and obstructions this one keeps")
     arguments = parser.parse_args()
     views = arguments.views
-    expected = read_expectations(arguments.root)
+    expected = read_expectations(arguments.root, arguments.config)
 
     macro = check_lef(os.path.join(views, f"{TOP}.lef"), expected)
     sdcs = {mode: check_sdc(os.path.join(views, f"{TOP}_{mode}.sdc"), mode, expected, macro) for mode in MODES}
@@ -648,6 +684,8 @@ def main():
     check_gds(os.path.join(views, f"{TOP}.gds"), expected)
     if arguments.same_lef:
         check_same_lef(os.path.join(views, f"{TOP}.lef"), arguments.same_lef)
+    if arguments.same_pins:
+        check_same_pins(os.path.join(views, f"{TOP}.lef"), arguments.same_pins)
 
     print(f"\nviews: {passed} passed, {failed} failed")
     return 1 if failed else 0
