@@ -36,8 +36,9 @@ $(FLOW)/synth/$(TOP).v: $(FLOW)/synth.stamp
 	$(call synthesize,$(FLOW)/synth,constraints/func.sdc)
 
 # layout stages
-# $(call layout_rules,FOLDER,FILES,VARIABLES): the stages of one layout from FOLDER/synth, each saving its database
+# $(call layout_rules,FOLDER,FILES,VARIABLES,STAGES): the stages of one layout from FOLDER/synth, each saving its database
 # FILES are read by every stage beside the common ones, and VARIABLES go to every session
+# each stage is NAME:SCRIPT:PREVIOUS
 LAYOUT_STAGES := 1_setup:setup 2_floorplan:floorplan:1_setup 3_scan:scan:2_floorplan 4_pdn:pdn:3_scan \
   5_place:place:4_pdn 6_cts:cts:5_place 7_route:route:6_cts 8_final:final:7_route
 # $(call layout_stage,FOLDER,STAGE,SCRIPT,PREVIOUS,FILES,VARIABLES)
@@ -48,7 +49,7 @@ $(1)/$(2).odb: $(1)/$(2).stamp
 	$$(call route_script,flow/$(3).tcl,$(1)/$(2).log,$(6) FLOW_OUT=$(1) $(if $(4),FLOW_FROM=$(1)/$(4).odb,NETLIST=$(1)/synth/$(TOP).v))
 endef
 define layout_rules
-$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(1),$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage))),$(2),$(3))))
+$(foreach stage,$(or $(4),$(LAYOUT_STAGES)),$(eval $(call layout_stage,$(1),$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage))),$(2),$(3))))
 $(1)/gds.stamp: $(1)/8_final.odb FORCE
 	$$(call stamp,$(1)/8_final.def flow/gds.py,$$(shell $$(KLAYOUT) -v))
 $(1)/$(TOP).gds: $(1)/gds.stamp
@@ -367,15 +368,18 @@ $(GRADE)/synth/$(TOP).v: RTL_FILES := $(ECO_RTL_FILES)
 $(GRADE)/synth/$(TOP).v: $(GRADE)/synth.stamp
 	export CORE_PERIOD=$(GRADE_PERIOD) && $(call synthesize,$(GRADE)/synth,constraints/func.sdc)
 $(GRADE)/1_setup.stamp: $(ECO)/9_eco.odb
-$(eval $(call layout_rules,$(GRADE),$(GRADE_SETTINGS) $(GRADE_PINS),$(GRADE_VARIABLES)))
+# the routed design gets a repair of its last violations before the final stage
+GRADE_STAGES := $(filter-out 8_final:%,$(LAYOUT_STAGES)) 7_eco:route_eco:7_route 8_final:final:7_eco
+$(eval $(call layout_rules,$(GRADE),$(GRADE_SETTINGS) $(GRADE_PINS),$(GRADE_VARIABLES),$(GRADE_STAGES)))
 $(GRADE)/design.json: $(ECO)/design.json scripts/grade_design.py
 	python3 scripts/grade_design.py $< --period $(GRADE_PERIOD) --output $@
-.PHONY: g130-synth g130-floorplan g130-place g130-cts g130-route g130-final g130-gds g130-design
+.PHONY: g130-synth g130-floorplan g130-place g130-cts g130-route g130-eco g130-final g130-gds g130-design
 g130-synth: $(GRADE)/synth/$(TOP).v
 g130-floorplan: $(GRADE)/4_pdn.odb
 g130-place: $(GRADE)/5_place.odb
 g130-cts: $(GRADE)/6_cts.odb
 g130-route: $(GRADE)/7_route.odb
+g130-eco: $(GRADE)/7_eco.odb
 g130-final: $(GRADE)/8_final.odb
 g130-gds: $(GRADE)/$(TOP).gds
 g130-design: $(GRADE)/design.json
