@@ -184,20 +184,25 @@ bench:
 early: $(FLOW)/5_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/5_place.def
 
-# sign-off: release 1.0's layout and then release 1.1's ECO on it, each to GDS and views, the sign-off command and
-# the project's own checks on its final design
+# sign-off: release 1.0's layout, release 1.1's ECO on it and release 1.2's grade, each to GDS and views, the
+# sign-off command and the project's own checks on its final design
 # the loop report then reads the routed database, and SIGNOFF_OPTIONS can narrow the command, as in --only slack
 SIGNOFF_OPTIONS ?=
+# the sign-off's cores, which change no figure, while the layout's thread count stays pinned
+SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_STEPS ?= gds views read-views signoff-run scan-sim x-check clock-report loop-report check-floorplan \
-  eco-gds eco-read-views eco-signoff-run eco-scan-sim eco-x-check eco-clock-report eco-loop-report eco-check-floorplan
+  eco-gds eco-read-views eco-signoff-run eco-scan-sim eco-x-check eco-clock-report eco-loop-report eco-check-floorplan \
+  g130-gds g130-read-views g130-signoff-run g130-correlation g130-scan-sim g130-x-check g130-clock-report g130-loop-report \
+  g130-check-floorplan
 .PHONY: signoff signoff-run
 signoff:
 	@LOOP_DESIGN=$(FLOW)/8_final.odb scripts/run_steps.sh $(SIGNOFF_STEPS)
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_OPTIONS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)
 
 # every CI step, each counted as passed or failed
-CI_STEPS ?= test-model test-unit bench bench-sizes place check-floorplan loop-report equiv early eco-bench eco-unit eco-equiv-synth
+CI_STEPS ?= test-model test-unit bench bench-sizes place check-floorplan loop-report equiv early eco-bench eco-unit eco-equiv-synth \
+  g130-place g130-check-placed g130-early
 ci:
 	@scripts/run_steps.sh $(CI_STEPS)
 
@@ -303,7 +308,7 @@ eco-gds: $(ECO)/$(TOP).gds
 ECO_SIGNOFF_CONFIG := signoff/weser_rx_eco1.toml
 .PHONY: eco-picture eco-signoff-run eco-scan-sim eco-x-check eco-clock-report eco-loop-report eco-check-floorplan eco-bench
 eco-signoff-run: $(ECO)/design.json
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_OPTIONS)
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)
 eco-scan-sim: $(ECO)/9_eco.odb
 	@$(MAKE) --no-print-directory scan-sim GATE_NETLIST=$(ECO)/9_eco.v SCAN_NETLIST=$(ECO)/9_eco.v \
 	  SCAN_LOG=$(ECO)/9b_place.log SCANSIM_OUT=build/scansim_eco
@@ -390,12 +395,12 @@ $(eval $(call view_rules,$(GRADE_VIEWS),$(GRADE)/8_final.odb,$(GRADE)/$(TOP).gds
 GRADE_VIEW_FILES := $(call view_files,$(GRADE_VIEWS))
 views: $(GRADE_VIEW_FILES)
 .PHONY: g130-views g130-read-views g130-signoff-run g130-early g130-scan-sim g130-x-check g130-clock-report \
-  g130-loop-report g130-check-floorplan g130-picture
+  g130-loop-report g130-check-floorplan g130-check-placed g130-picture
 g130-views: $(GRADE_VIEW_FILES)
 g130-read-views: $(GRADE_VIEW_FILES) $(ECO_VIEW_FILES)
 	python3 scripts/read_views.py $(GRADE_VIEWS) --config $(GRADE_SIGNOFF_CONFIG) --same-pins $(ECO_VIEWS)/$(TOP).lef
 g130-signoff-run: $(GRADE)/design.json $(ECO)/9_eco.odb
-	signoff run $(GRADE_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_OPTIONS)
+	signoff run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)
 g130-early: $(GRADE)/design.json $(GRADE)/5_place.odb
 	signoff run $(GRADE_SIGNOFF_CONFIG) --early $(GRADE)/5_place.def
 g130-scan-sim: $(GRADE)/8_final.odb
@@ -408,8 +413,11 @@ g130-clock-report: $(GRADE)/8_final.odb
 g130-loop-report: $(GRADE)/8_final.odb
 	@$(MAKE) --no-print-directory loop-report LOOP_DESIGN=$(GRADE)/8_final.odb CHECK_OUT=$(GRADE) \
 	  SIGNOFF_CONFIG=$(GRADE_SIGNOFF_CONFIG) CHECK_VARIABLES="$(GRADE_VARIABLES)"
-g130-check-floorplan: $(GRADE)/5_place.odb
-	@$(MAKE) --no-print-directory check-floorplan CHECK_PLACED=$(GRADE)/$(or $(GRADE_CHECKED),8_final) CHECK_OUT=$(GRADE) \
+g130-check-floorplan: $(GRADE)/8_final.odb
+	@$(MAKE) --no-print-directory check-floorplan CHECK_PLACED=$(GRADE)/8_final CHECK_OUT=$(GRADE) \
+	  CHECK_FLOORPLAN=$(GRADE)/3_scan CHECK_VARIABLES="$(GRADE_VARIABLES)"
+g130-check-placed: $(GRADE)/5_place.odb
+	@$(MAKE) --no-print-directory check-floorplan CHECK_PLACED=$(GRADE)/5_place CHECK_OUT=$(GRADE) \
 	  CHECK_FLOORPLAN=$(GRADE)/3_scan CHECK_VARIABLES="$(GRADE_VARIABLES)"
 g130-picture: $(GRADE)/$(TOP)_final.png
 $(GRADE)/$(TOP)_final.png: $(GRADE)/8_final.odb scripts/layout_picture.py
