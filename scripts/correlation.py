@@ -57,27 +57,33 @@ def slack_file(path):
     endpoints = {}
     worst = {}
     registers = {}
+    between = {}
     for line in Path(path).read_text().splitlines():
         mode, corner, kind, what, name, slack = line.split("\t")
         if what == "worst":
             worst[mode, corner, kind] = (float(slack), name)
         elif what == "register":
             registers.setdefault((mode, corner, kind), []).append((name, float(slack)))
+        elif what == "between":
+            between[mode, corner, kind, name] = float(slack)
         else:
             endpoints[mode, corner, kind, name] = float(slack)
-    return endpoints, worst, registers
+    return endpoints, worst, registers, between
 
 
 def table(args):
     flow, flow_worst, registers = {}, {}, {}
     for path in args.flow:
-        endpoints, worst, found = slack_file(path)
+        endpoints, worst, found, _ = slack_file(path)
         flow.update(endpoints)
         flow_worst.update(worst)
         registers.update(found)
     view = {}
+    view_between = {}
     for path in args.signoff_view:
-        view.update(slack_file(path)[0])
+        endpoints, _, _, between = slack_file(path)
+        view.update(endpoints)
+        view_between.update(between)
 
     def at(table_, key, source):
         if key not in table_:
@@ -99,7 +105,7 @@ def table(args):
                     rows.append((mode, corner, KINDS[kind], pin, slack, at(view, key, "the sign-off view"), flow_slack, gap))
                 for pin, flow_slack in registers.get((mode, corner, kind), []):
                     key = (mode, corner, kind, pin)
-                    view_slack = at(view, key, "the sign-off view")
+                    view_slack = at(view_between, key, "the sign-off view")
                     gap = flow_slack - view_slack
                     gaps.setdefault((kind, "register"), []).append((gap, mode, corner, pin))
                     rows.append((mode, corner, KINDS[kind], "register: " + pin, None, view_slack, flow_slack, gap))

@@ -79,7 +79,7 @@ foreach corner $corners {
 set names {}
 set file [open $::env(SLACK_ENDPOINTS)]
 foreach line [split [string trim [read $file]] \n] {
-  lappend names [lrange [split $line \t] 0 3]
+  lappend names [list {*}[lrange [split $line \t] 0 3] endpoint]
 }
 close $file
 if {[info exists ::env(SLACK_REGISTERS)]} {
@@ -87,19 +87,21 @@ if {[info exists ::env(SLACK_REGISTERS)]} {
   foreach line [split [string trim [read $file]] \n] {
     lassign [split $line \t] line_mode corner kind what name
     if {$what eq "register"} {
-      lappend names [list $line_mode $corner $kind $name]
+      lappend names [list $line_mode $corner $kind $name register]
     }
   }
   close $file
 }
 foreach entry $names {
-  lassign $entry endpoint_mode corner kind name
+  lassign $entry endpoint_mode corner kind name what
   if {$endpoint_mode ne $mode} continue
-  set paths [find_timing_paths -to [pin_of $name] -path_delay $kind -scenes $corner]
+  # a path between registers is compared with paths between registers only
+  set options [expr {$what eq "register" ? [list -from $from] : {}}]
+  set paths [find_timing_paths {*}$options -to [pin_of $name] -path_delay $kind -scenes $corner]
   if {[llength $paths] == 0} {
     error "flow_slack: no $kind path to $name at $corner"
   }
   set slack [expr {[tcl::mathfunc::min {*}[lmap path $paths { $path slack }]] * 1e9}]
-  puts $out [format "%s\t%s\t%s\tendpoint\t%s\t%.4f" $mode $corner $kind $name $slack]
+  puts $out [format "%s\t%s\t%s\t%s\t%s\t%.4f" $mode $corner $kind [expr {$what eq "register" ? "between" : "endpoint"}] $name $slack]
 }
 close $out
