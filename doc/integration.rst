@@ -171,6 +171,31 @@ gate of its new neighbours and its ``RESET_B`` on the reset net of those flops, 
 a scan chain between two flops of that chain, with the chain lengths in the scan shift run
 updated. Spare flops keep their clock tied off until then and are on no chain.
 
+Release 1.2
+-----------
+
+Release 1.2 is the 130 MHz grade of release 1.1 for the chip's next variant. Its function,
+registers and ``ID`` (0x5752_0002) are release 1.1's, and its outline and every pin, with
+layer, shape and order, equal release 1.1's, so the chip places either layout in the same
+spot without a change of its own routing. The abstracts differ only in their antenna
+figures (``make g130-read-views`` compares them).
+
+What changes for the chip is the timing and the power:
+
+* ``clk`` runs at 7.692 ns. The port budgets outside the block are those of release 1.1, so
+  the inside shares of the ``s_axis`` and ``m_axis`` ports and ``irq`` shrink with the
+  period, and the chip's own paths keep what they had. The scan ports take 2.3 ns outside
+  in ``func`` mode, and shift stays at 40 ns.
+* The timing models, netlist, SPEF and constraints are the grade's own, in
+  ``build/g130/views`` (``make g130-views``), with the same port and pin names. The SDC of
+  ``func`` carries the grade's period, 3% setup uncertainty and its bounds of one core period
+  on the resets and the APB crossing.
+* The block draws about 13% more power at 130 MHz on the same workload, and its static drop
+  stays far under the 3% limit on the chip's TopMetal2 grid (see the README's figures).
+
+Release 1.2 is a new layout from synthesis, so it needs a new set of all masks. It has no
+spare cells, so a later fix to it needs new base layers as well.
+
 Not checked
 -----------
 

@@ -847,6 +847,96 @@ figure             bound    derivation
                             523 cells, and only those can lose their loads
 =================  =======  ==============================================================
 
+Release 1.2
+-----------
+
+Release 1.2 is a 130 MHz grade of release 1.1 for the chip's next variant. Its function is
+release 1.1's (``rtl/`` with the patches in ``eco/``) and ``ID`` still reads 0x5752_0002.
+Only the implementation changes: a new layout from synthesis at 7.692 ns in the frozen
+outline, with release 1.1's pins copied from its final DEF, so that the chip can place
+either layout in the same spot. Releases 1.0 and 1.1 stay as they are.
+
+Budgets at 130 MHz. The outside delays of the ports stay, so the inside shares lose the
+period's 1.003 ns less the 0.030 ns by which the setup uncertainty (3% of the period) falls:
+
+====================================  ===========  ===============  ===============
+path                                   outside      inside, 115 MHz  inside, 130 MHz
+====================================  ===========  ===============  ===============
+``s_axis_*`` inputs, ``s_axis_tready``  3.5 ns       4.934 ns         3.961 ns
+``m_axis_*`` outputs, ``m_axis_tready`` 4.8 ns       3.634 ns         2.661 ns
+``irq``                                4.3 ns       4.134 ns         3.161 ns
+APB inputs and outputs                 9.0 ns       10.4 ns          10.4 ns
+scan ports in ``func``                 30%          5.826 ns         5.153 ns
+====================================  ===========  ===============  ===============
+
+The resets and the APB crossing are bounded by one core period, 7.692 ns. The constraints
+take the core period from one variable (``constraints/core_period.sdc``), which the grade
+sets through ``CORE_PERIOD``, so releases 1.0 and 1.1 read exactly their 115 MHz values. A
+512 x 64 read leaves about 0.25 ns after the macro's clock-to-output, the derate and the
+capture flop's setup, so the capture flops stay at the macro pins. The grade adds no goal of
+its own. Its configuration keeps the ports, pins, pin order and outline of release 1.1's
+final layout, and the macros, placement, clock tree and grid are free.
+
+First limits at 130 MHz. The first routed run (R11) met the period with release 1.0's
+floorplan, regions, grid and settings. Its tightest paths at the slow corner, by the
+sign-off and the loop report:
+
+====================  ==========  ==========  ============================================
+paths                 placed      routed      limit
+====================  ==========  ==========  ============================================
+ready into demap      +0.371      +0.188      a select of ten cells from the port, and the
+                                              5% OCV on the entries' 2.1 ns insertion
+512 x 64 reads        +0.377      +0.241      the macro's clock-to-output
+LMS ring              +0.493      +0.477      the ring's product and sum
+decision loop         +0.748      +0.611      one cycle inside the engine region
+soft-bit outputs      +0.614      +1.040      the port's 4.8 ns outside
+====================  ==========  ==========  ============================================
+
+The projection from release 1.1 (the ready path at about -0.31 ns with the same cells) did
+not hold, because synthesis and repair at 7.692 ns built the path again, with the select's
+fan-out split over four inverters and a buffer. No class called for a change of the
+floorplan, the macro places, the engine region or the grid: the loops stay inside the
+region, and global routing has no overflow. The next grade would meet the 512 x 64 reads
+first, which no implementation change can shorten. For the ready path it would register
+``m_axis_tready`` at the port and give the skid buffer a third entry, as the section on
+timing budgets states.
+
+What the grade changes in the implementation:
+
+* synthesis and every stage of the layout at 7.692 ns (``CORE_PERIOD``)
+* release 1.1's pins copied from its final DEF in place of the pin placer
+* the repair margins below (``flow/grade_130.tcl``)
+* a repair stage on the routed database (``7_eco``), which repairs setup and hold where the
+  margins are violated and routes the changed nets again, and otherwise leaves the layout
+  as it is
+
+The grade has no spare cells. Release 1.1's spare set, added at placement over the same
+units, was tried in a scratch build: the demapper's two groups stand among the skid
+entries, and the ready path lost about 0.2 ns in the flow (a hold buffer on
+``m_axis_tready`` and a longer select chain), so the grade was left without them. Adding
+them after routing into free sites, as release 1.1 did, is left open.
+
+Repair margins. The flow times with the kit's current Liberty and its router's extraction,
+the sign-off with another Liberty revision and its own extraction. On the grade's first
+routed layout (R12) the flow read every compared path slower than the sign-off, on setup by
+0.009 to 0.219 ns and on hold by 0.011 to 0.110 ns. A path repaired to a margin ``m`` then
+has at least ``m`` plus the smallest difference at sign-off. Release 1.0's hold margin of
+0.03 ns left nothing at its sign-off, so the grade aims at 0.03 ns there:
+
+==================  ==========  ==========  ==============================================
+margin              release     release     derivation
+                    1.0, 1.1    1.2
+==================  ==========  ==========  ==============================================
+``setup_margin``    0.05 ns     0.02 ns     0.03 ns at sign-off less the smallest setup
+                                            difference, 0.009 ns
+``hold_margin``     0.03 ns     0.02 ns     0.03 ns at sign-off less the smallest hold
+                                            difference, 0.011 ns
+macro hold          0.1 ns      0.1 ns      unchanged, no macro pin was compared
+==================  ==========  ==========  ==============================================
+
+On the layout with these margins the smallest differences were 0.022 ns (setup) and 0.009
+ns (hold), and ``make signoff`` prints the table again after each sign-off of the grade.
+
 Verification
 ------------
 

@@ -3,7 +3,7 @@
 
 # clock tree
 # repair margins from the correlation of the flow's slack with the sign-off's on the first routed grade (R12):
-# the flow read every compared path as slower than the sign-off did, by at least 0.009 ns on setup and 0.011 ns on
-# hold, so these margins leave each repaired path 0.03 ns at sign-off
+# the flow read every compared path as slower than the sign-off did, by at least 0.009 ns on setup and on hold, so
+# these margins leave each repaired path about 0.03 ns at sign-off
 set setup_margin 0.02
 set hold_margin 0.02
