@@ -6,8 +6,9 @@ finding below shows a failing case, the change made to the plan, and the test or
 covers it. R1 to R9 come from the first review of the architecture, S1 to S5 from a
 second reading of the plan, and F1 to F9 from a review of the frozen design (its
 constraints, flow scripts, floorplan, power grid, equivalence setup, RTL clocking and run
-records) after run R03, and G1 to G3 from a review of release 1.0 after run R07, which
-rebuilt it once more from a clean checkout. Run names refer to the testbench runs listed in
+records) after run R03, G1 to G3 from a review of release 1.0 after run R07, which
+rebuilt it once more from a clean checkout, and H1 and H2 from a review of release 1.1 after
+run R10. Run names refer to the testbench runs listed in
 ``tb/README.rst`` and to the project's own scripts.
 
 .. list-table::
@@ -218,3 +219,21 @@ rebuilt it once more from a clean checkout. Run names refer to the testbench run
      - Recorded in the plan's timing budgets with the figure. Release 1.0 is not changed
        for it.
      - The path list of R05.
+   * - H1
+     - The patched design's unit tests were not run, and the testbench checks a read of
+       ``ERASED_LAST`` in its update cycle only as a whole old or new word at the APB port,
+       while the interface says that the read returns the value before the update.
+     - medium
+     - ``make eco-unit`` runs the err_bank testbench (which holds ``regs``) in the patched
+       copy with vectors made there, and a new testbench reads ``ERASED_LAST`` in the cycle
+       of each of 30 updates and expects the earlier value, then the new one a cycle later.
+       Seven deliberately wrong copies of the patched ``regs`` each failed it.
+     - ``make eco-unit`` (CI). The update cycle is taken from the RTL's pipeline, since the
+       interface names it only by the handshake.
+   * - H2
+     - Release 1.1's bounds ``cells_added`` and ``cells_removed`` were written during its
+       development rounds, not derived before its first run.
+     - low
+     - Left as they are, as R08 states. Release 1.2 adds no goal of its own; the plan's
+       release 1.2 section derives its budgets and margins before the runs that use them.
+     - The plan's release 1.1 and 1.2 sections; R08.

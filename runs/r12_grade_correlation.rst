@@ -68,7 +68,8 @@ at 0.1 ns, since no macro pin was among the compared paths.
 Run with the margins
 --------------------
 
-Commit ``221b3db`` rebuilt the grade with the margins. The flow's timing after the tree
+Commit ``221b3db`` rebuilt the grade with the margins. A scratch build of the same commit at
+4 threads gave the same routed DEF as the build at 8 threads. The flow's timing after the tree
 had 28 setup endpoints below zero (worst -0.285 ns, TNS -3.4 ns), and the routed design read
 +0.177 ns setup and +0.056 ns hold in the flow, so the repair stage on the routed design
 (``7_eco``) found no violation of the margins and left it as it was. The sign-off's timing
