@@ -441,4 +441,6 @@ g130-correlation: $(GRADE)/8_final.odb scripts/flow_slack.tcl scripts/correlatio
 	    SLACK_OUT=$(GRADE)/signoff_slack_$$mode.tsv); \
 	done
 	python3 scripts/correlation.py table $(CORRELATION_SIGNOFF)/timing --flow $(GRADE)/flow_slack_func.tsv $(GRADE)/flow_slack_shift.tsv \
-	  --signoff-view $(GRADE)/signoff_slack_func.tsv $(GRADE)/signoff_slack_shift.tsv | tee $(GRADE)/correlation.txt
+	  --signoff-view $(GRADE)/signoff_slack_func.tsv $(GRADE)/signoff_slack_shift.tsv > $(GRADE)/correlation.txt \
+	  || { cat $(GRADE)/correlation.txt; exit 1; }
+	@cat $(GRADE)/correlation.txt
