@@ -202,7 +202,7 @@ signoff-run:
 
 # every CI step, each counted as passed or failed
 CI_STEPS ?= test-model test-unit bench bench-sizes place check-floorplan loop-report equiv early eco-bench eco-unit eco-equiv-synth \
-  g130-place g130-check-placed g130-early
+  g130-place g130-check-placed g130-loop-placed g130-early
 ci:
 	@scripts/run_steps.sh $(CI_STEPS)
 
@@ -395,7 +395,7 @@ $(eval $(call view_rules,$(GRADE_VIEWS),$(GRADE)/8_final.odb,$(GRADE)/$(TOP).gds
 GRADE_VIEW_FILES := $(call view_files,$(GRADE_VIEWS))
 views: $(GRADE_VIEW_FILES)
 .PHONY: g130-views g130-read-views g130-signoff-run g130-early g130-scan-sim g130-x-check g130-clock-report \
-  g130-loop-report g130-check-floorplan g130-check-placed g130-picture
+  g130-loop-report g130-loop-placed g130-check-floorplan g130-check-placed g130-picture
 g130-views: $(GRADE_VIEW_FILES)
 g130-read-views: $(GRADE_VIEW_FILES) $(ECO_VIEW_FILES)
 	python3 scripts/read_views.py $(GRADE_VIEWS) --config $(GRADE_SIGNOFF_CONFIG) --same-pins $(ECO_VIEWS)/$(TOP).lef
@@ -412,6 +412,9 @@ g130-clock-report: $(GRADE)/8_final.odb
 	@$(MAKE) --no-print-directory clock-report CLOCK_DESIGN=$(GRADE)/8_final.odb CHECK_OUT=$(GRADE) CHECK_VARIABLES="$(GRADE_VARIABLES)"
 g130-loop-report: $(GRADE)/8_final.odb
 	@$(MAKE) --no-print-directory loop-report LOOP_DESIGN=$(GRADE)/8_final.odb CHECK_OUT=$(GRADE) \
+	  SIGNOFF_CONFIG=$(GRADE_SIGNOFF_CONFIG) CHECK_VARIABLES="$(GRADE_VARIABLES)"
+g130-loop-placed: $(GRADE)/5_place.odb
+	@$(MAKE) --no-print-directory loop-report LOOP_DESIGN=$(GRADE)/5_place.odb CHECK_OUT=$(GRADE) \
 	  SIGNOFF_CONFIG=$(GRADE_SIGNOFF_CONFIG) CHECK_VARIABLES="$(GRADE_VARIABLES)"
 g130-check-floorplan: $(GRADE)/8_final.odb
 	@$(MAKE) --no-print-directory check-floorplan CHECK_PLACED=$(GRADE)/8_final CHECK_OUT=$(GRADE) \
