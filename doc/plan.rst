@@ -894,7 +894,9 @@ soft-bit outputs      +0.614      +1.040      the port's 4.8 ns outside
 
 The projection from release 1.1 (the ready path at about -0.31 ns with the same cells) did
 not hold, because synthesis and repair at 7.692 ns built the path again, with the select's
-fan-out split over four inverters and a buffer. No class called for a change of the
+fan-out spread over a chain of inverters that repair inserted. Its last stage, an
+``inv_2`` that drives about 100 fF, is the largest single delay (0.38 ns in R12), so a
+larger driver there is the first step if the path is ever short. No class called for a change of the
 floorplan, the macro places, the engine region or the grid: the loops stay inside the
 region, and global routing has no overflow. The next grade would meet the 512 x 64 reads
 first, which no implementation change can shorten. For the ready path it would register
