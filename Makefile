@@ -202,7 +202,7 @@ signoff-run:
 
 # every CI step, each counted as passed or failed
 CI_STEPS ?= test-model test-unit bench bench-sizes place check-floorplan loop-report equiv early eco-bench eco-unit eco-equiv-synth \
-  g130-place g130-check-placed g130-loop-placed g130-early
+  g130-equiv-synth g130-place g130-check-placed g130-loop-placed g130-early
 ci:
 	@scripts/run_steps.sh $(CI_STEPS)
 
@@ -427,6 +427,13 @@ $(GRADE)/$(TOP)_final.png: $(GRADE)/8_final.odb scripts/layout_picture.py
 	$(PYTHON_EXE) scripts/layout_picture.py $(GRADE)/8_final.def $@ 800 > $(GRADE)/final_picture.log 2>&1 \
 	  || { tail -20 $(GRADE)/final_picture.log; exit 1; }
 	@cat $(GRADE)/final_picture.log
+
+# the patched RTL against the grade's synthesized netlist, which the grade's sign-off proves equal to its layout
+.PHONY: g130-equiv-synth
+g130-equiv-synth: RTL_FILES := $(ECO_RTL_FILES)
+g130-equiv-synth: EQUIV_STAGES := $(GRADE)/synth/stages
+g130-equiv-synth: $(GRADE)/synth/$(TOP).v
+	@$(call equivalence,$(GRADE)/synth/$(TOP).v,$(GRADE)/equiv/synth)
 
 # flow slack against the sign-off's at the sign-off's worst endpoints of each mode, corner and check, and at the flow's
 # worst paths between registers, on the grade's routed database
