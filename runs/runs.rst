@@ -26,15 +26,21 @@ r08 ECO 6, escaped names       ECO, part  57,721    +0.661   0        +0.063    
 r09 release 1.0 rebuilt        sign-off   57,362    +0.667   0        +0.063    0      0        824,331
 r09 release 1.1 ECO            sign-off   57,721    +0.661   0        +0.063    0      0        830,135
 r10 release 1.1                sign-off   57,721    +0.661   0        +0.063    0      0        830,135
+r11 grade 130 MHz, first run   sign-off   59,244    +0.188   0        +0.066    0      0        840,396
+r12 grade, repair margins      timing     n/a       +0.221   0        +0.067    0      n/a      n/a
+r13 release 1.0 rebuilt        sign-off   57,362    +0.667   0        +0.063    0      0        824,331
+r13 release 1.1 ECO rebuilt    sign-off   57,721    +0.661   0        +0.063    0      0        830,135
+r13 release 1.2 grade          sign-off   59,179    +0.221   0        +0.067    0      0        837,984
 =============================  =========  ========  =======  =======  ========  =====  =======  =========
 
-``i``: ideal clocks and no hold repair, so not a finding. ``p``: read while the new flops'
+The grade's rows (r11 to r13) are timed at its period of 7.692 ns, the others at 8.695 ns.
+``timing``: the sign-off's timing checks alone (R12). ``i``: ideal clocks and no hold repair, so not a finding. ``p``: read while the new flops'
 nets had no parasitics (R08), so not comparable. ``ECO, part``: the ECO of release 1.1 on
 release 1.0's routed database, with some of the sign-off's checks (R08); the overflow
 column then gives the ECO router's violations. ``n/a``: the run did not reach
 that stage or did not read that figure. At placement the design of R05 gives WNS +0.30 ns and TNS 0 in
 the flow's own timing with ideal clocks. ``runs/signoff.csv`` holds
-the figures of R05 (``weser_rx``) and of R09's ECO (``weser_rx_eco1``) that the sign-off
-command compares on later runs; the command wrote it.
+the figures of R05 (``weser_rx``), of R09's ECO (``weser_rx_eco1``) and of R13's grade
+(``weser_rx_130``) that the sign-off command compares on later runs; the command wrote it.
 R04 checked the project's own scripts and R06 read the hand-off views of R05's layout, so
 neither adds a row.

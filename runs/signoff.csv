@@ -13,6 +13,20 @@ weser_rx,setup_slack_ns,0.667378
 weser_rx,synth_cells,50246
 weser_rx,timed_endpoints,23408
 weser_rx,wire_length_um,3.11556e+06
+weser_rx_130,bench_slot_drain_cycles,1654
+weser_rx_130,cell_area_um2,837984
+weser_rx_130,core_area_um2,3.36656e+06
+weser_rx_130,die_area_um2,3.5987e+06
+weser_rx_130,excepted_endpoints,5882
+weser_rx_130,exceptions,10
+weser_rx_130,hold_slack_ns,0.067067
+weser_rx_130,max_delays_ns,7.692
+weser_rx_130,period_ns,7.692
+weser_rx_130,power_mw,12.3683
+weser_rx_130,setup_slack_ns,0.220985
+weser_rx_130,synth_cells,51848
+weser_rx_130,timed_endpoints,23574
+weser_rx_130,wire_length_um,3.23202e+06
 weser_rx_eco1,bench_slot_drain_cycles,1654
 weser_rx_eco1,cell_area_um2,830135
 weser_rx_eco1,core_area_um2,3.36656e+06
