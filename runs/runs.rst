@@ -31,9 +31,10 @@ r12 grade, repair margins      timing     n/a       +0.221   0        +0.067    
 r13 release 1.0 rebuilt        sign-off   57,362    +0.667   0        +0.063    0      0        824,331
 r13 release 1.1 ECO rebuilt    sign-off   57,721    +0.661   0        +0.063    0      0        830,135
 r13 release 1.2 grade          sign-off   59,179    +0.221   0        +0.067    0      0        837,984
+r14 release 1.2                sign-off   59,179    +0.221   0        +0.067    0      0        837,984
 =============================  =========  ========  =======  =======  ========  =====  =======  =========
 
-The grade's rows (r11 to r13) are timed at its period of 7.692 ns, the others at 8.695 ns.
+The grade's rows (r11 to r14) are timed at its period of 7.692 ns, the others at 8.695 ns.
 ``timing``: the sign-off's timing checks alone (R12). ``i``: ideal clocks and no hold repair, so not a finding. ``p``: read while the new flops'
 nets had no parasitics (R08), so not comparable. ``ECO, part``: the ECO of release 1.1 on
 release 1.0's routed database, with some of the sign-off's checks (R08); the overflow
