@@ -240,7 +240,7 @@ x-check:
 # the patches in eco/ applied to a copy of the tree, whose bench reads case files made there by the patched model
 ECO := build/eco
 ECO_SRC := $(ECO)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := $(sort $(wildcard eco/erased_last_*.patch))
 ECO_TREE := $(shell find rtl tb model tests -type f -not -path 'tests/cases/*' | sort) design.json
 ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 $(ECO)/src.stamp: FORCE
@@ -454,3 +454,36 @@ g130-correlation: $(GRADE)/8_final.odb scripts/flow_slack.tcl scripts/correlatio
 	  --signoff-view $(GRADE)/signoff_slack_func.tsv $(GRADE)/signoff_slack_shift.tsv > $(GRADE)/correlation.txt \
 	  || { cat $(GRADE)/correlation.txt; exit 1; }
 	@cat $(GRADE)/correlation.txt
+
+# release 1.3, the drain-window flag as a metal-only ECO of release 1.1 on its spare cells
+# release 1.1's patches and then those of release 1.3 applied to a copy of the tree
+ECO2 := build/eco2
+ECO2_SRC := $(ECO2)/src
+ECO2_PATCHES := $(sort $(wildcard eco/drain_window_*.patch))
+ECO2_RTL_FILES := $(addprefix $(ECO2_SRC)/,$(RTL_FILES))
+$(ECO2)/src.stamp: FORCE
+	$(call stamp,$(ECO_PATCHES) $(ECO2_PATCHES) $(ECO_TREE),)
+$(ECO2)/src.done: $(ECO2)/src.stamp
+	rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_SRC)
+	cp -r rtl tb model tests design.json $(ECO2_SRC)/
+	for patch in $(ECO_PATCHES) $(ECO2_PATCHES); do \
+	  patch -p1 -s -t -N -F 0 --no-backup-if-mismatch -d $(ECO2_SRC) < $$patch || exit 1; done
+	touch $@
+$(ECO2)/design.json: $(ECO2)/src.done scripts/eco_design.py
+	cd $(ECO2_SRC) && python3 tests/gen_cases.py --taps 2 > gen_cases.log 2>&1 || { tail -20 gen_cases.log; exit 1; }
+	python3 scripts/eco_design.py design.json $(ECO2_SRC) --output $@
+.PHONY: eco2-src
+eco2-src: $(ECO2)/design.json
+
+# the patched RTL through the same synthesis as releases 1.0 and 1.1, for the proof of the RTL against a netlist
+$(ECO2)/synth.stamp: $(ECO2)/src.done FORCE
+	$(call stamp,$(ECO2_RTL_FILES) $(SYNTH_SCRIPT) $(CONSTRAINTS),$(TOP) $(RTL_INCLUDES) $(PARAMETERS) $(SYNTH_VERSION))
+$(ECO2)/synth/$(TOP).v: RTL_FILES := $(ECO2_RTL_FILES)
+$(ECO2)/synth/$(TOP).v: $(ECO2)/synth.stamp
+	$(call synthesize,$(ECO2)/synth,constraints/func.sdc)
+.PHONY: eco2-synth eco2-equiv-synth
+eco2-synth: $(ECO2)/synth/$(TOP).v
+eco2-equiv-synth: RTL_FILES := $(ECO2_RTL_FILES)
+eco2-equiv-synth: EQUIV_STAGES := $(ECO2)/synth/stages
+eco2-equiv-synth: $(ECO2)/synth/$(TOP).v
+	@$(call equivalence,$(ECO2)/synth/$(TOP).v,$(ECO2)/equiv/synth)

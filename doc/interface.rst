@@ -22,7 +22,8 @@ port                  dir  width  clock  function
 ``m_axis_tlast``      out  1      clk    last beat of a carrier's burst
 ``m_axis_tvalid``     out  1      clk    beat valid
 ``m_axis_tready``     in   1      clk    decoder accepts a beat
-``irq``               out  1      clk    error-record interrupt, active high, level
+``irq``               out  1      clk    error-record and drain-window interrupt, active high,
+                                         level
 ``pclk``              in   1             APB clock, 50 MHz, asynchronous to ``clk``
 ``presetn``           in   1             APB reset, active low, asynchronous assertion
 ``paddr``             in   12     pclk   byte address; [1:0] are ignored
@@ -76,10 +77,11 @@ General registers
 =======  ================  ======  ==============================================================
 offset   name              access  content (reset value)
 =======  ================  ======  ==============================================================
-0x000    ``ID``            RO      0x5752_0002
+0x000    ``ID``            RO      0x5752_0003
 0x004    ``CONFIG``        RO      ``FF_TAPS`` [2:0], number of error records [7:4] (4)
-0x008    ``STATUS``        RO      drain active [0], correlator active [1],
-                                   ``taps_valid`` [13:8], ``timing_valid`` [21:16] (0)
+0x008    ``STATUS``        RO      drain active [0], correlator active [1], drain window
+                                   missed [2], ``taps_valid`` [13:8], ``timing_valid``
+                                   [21:16] (0)
 0x00C    ``FRAMES``        RO      drains started since reset, wraps (0)
 0x010    ``ERASED``        RO      bursts erased since reset, wraps (0)
 0x014    ``DRAIN_MAX``     RW      largest slot drain in cycles since cleared; any write clears (0)
@@ -89,9 +91,10 @@ offset   name              access  content (reset value)
                                    frame number of that drain [31:16] (0)
 =======  ================  ======  ==============================================================
 
-``ID`` holds 0x5752 in bits [31:16] and the release in bits [15:0]: 1 for release 1.0 and
-2 for release 1.1. ``ERASED_LAST`` exists from release 1.1; release 1.0 reads zero at its
-offset.
+``ID`` holds 0x5752 in bits [31:16] and the function's revision in bits [15:0]: 1 for
+release 1.0, 2 for release 1.1 and for release 1.2 (a speed grade of release 1.1's function),
+and 3 for release 1.3. ``ERASED_LAST`` exists from release 1.1; release 1.0 reads zero at its
+offset. ``STATUS`` bit [2] exists from release 1.3; earlier releases read it as 0.
 
 The slot drain counts cycles from the handshake of the frame's last ``s_axis_tlast`` to the
 acceptance of the frame's last soft-bit beat.
@@ -109,13 +112,34 @@ core access one cycle after that handshake still reads the earlier value. A core
 clears it. A drain cut short by a core reset never updates it, so it reads zero until the
 next drain ends.
 
+Drain window (release 1.3). The decoder must take a slot's soft bits within 2,000 cycles
+of the drain's start. ``STATUS`` bit [2], drain window missed, is 1 exactly while
+``DRAIN_MAX`` holds a figure above 2,000; it is not stored apart from ``DRAIN_MAX``. So:
+
+* it sets at the ``clk`` edge at which ``DRAIN_MAX`` takes the figure of a drain longer than
+  2,000 cycles: the edge that follows the handshake of the drain's last beat (carrier 5,
+  ``m_axis_tlast`` high), when the drain has ended, and the same edge as ``ERASED_LAST``. A
+  drain of 2,000 cycles never sets it, and one of 2,001 does. A core access one cycle after
+  that handshake (the setting cycle) still reads the earlier value, 0.
+* it stays set until a write to ``DRAIN_MAX`` (which clears ``DRAIN_MAX``) or a core reset.
+  A write that meets the setting edge is applied first, then the drain's figure, so the
+  bit then reads 1, as ``DRAIN_MAX`` reads that drain's figure.
+* a drain cut short by a core reset never sets it: the reset clears ``DRAIN_MAX`` and the
+  cut drain never updates it.
+* a write that clears it while a long drain still runs leaves it 0 until that drain ends;
+  the drain's figure then sets it again, since ``DRAIN_MAX`` takes it.
+
+``irq`` is high while this bit is set, as well as while a valid record has a class whose
+signalling bit is set (below). It rises after the setting edge with the bit, and falls
+after the edge of the clearing write or with the core reset.
+
 Error-record bank
 ~~~~~~~~~~~~~~~~~
 
 =======================  =====================  ======  =========================================
 offset                   name                   access  content (reset value)
 =======================  =====================  ======  =========================================
-0x100, 0x104             ``vendor_n_imp_id``    RO      low 0x5752_0002 (as ``ID``), high 0
+0x100, 0x104             ``vendor_n_imp_id``    RO      low 0x5752_0003 (as ``ID``), high 0
 0x108, 0x10C             ``bank_info``          RO      records [7:0] (4), layout version [15:8] (1)
 0x110, 0x114             ``valid_summary``      RO      record ``i`` valid in bit ``i`` (0)
 0x140 + 64i, +4          ``control_i``          RW      see below (0x0000_000D)
@@ -142,7 +166,8 @@ Reader codes in ``info_i``: 0 engine, 1 correlator, 2 writer, 3 sequencer. The s
 the count of ``FRAMES`` when the event was logged. The cycle counter starts at zero after a
 core reset.
 
-``irq`` is high while a valid record has a class whose signalling bit is set.
+``irq`` is high while a valid record has a class whose signalling bit is set, and from
+release 1.3 also while ``STATUS`` bit [2] is set.
 
 Where requests meet
 -------------------
@@ -166,6 +191,16 @@ APB access while the bank has an event to log          the access is performed f
                                                        happens before it
 write to ``DRAIN_MAX`` as a drain ends                 the clear is applied first, then the new
                                                        drain's figure
+write to ``DRAIN_MAX`` at the edge that ends a drain   (release 1.3) ``DRAIN_MAX`` reads the drain's
+longer than 2,000 cycles                               figure and ``STATUS`` bit [2] reads 1 from that
+                                                       edge on; ``irq`` rises with it
+write to ``DRAIN_MAX`` at the edge that ends a drain   (release 1.3) ``DRAIN_MAX`` reads the drain's
+of 2,000 cycles or fewer                               figure and ``STATUS`` bit [2] reads 0
+read of ``STATUS`` in the setting cycle of bit [2]     (release 1.3) the read returns bit [2] as 0;
+                                                       the next read returns 1
+core reset during a drain past 2,000 cycles            (release 1.3) ``STATUS`` bit [2] and ``irq``
+                                                       read 0 from the reset on, and the cut drain
+                                                       never sets the bit
 write to ``LOST`` as an event is lost                  the clear is applied first, then the count
 read of ``ERASED_LAST`` in the cycle of its update     the read returns the value before the
                                                        update; at the APB port a read that
