@@ -487,3 +487,30 @@ eco2-equiv-synth: RTL_FILES := $(ECO2_RTL_FILES)
 eco2-equiv-synth: EQUIV_STAGES := $(ECO2)/synth/stages
 eco2-equiv-synth: $(ECO2)/synth/$(TOP).v
 	@$(call equivalence,$(ECO2)/synth/$(TOP).v,$(ECO2)/equiv/synth)
+
+# the patched bench, its coverage and mutants
+ECO2_SIGNOFF_CONFIG := signoff/weser_rx_eco2.toml
+.PHONY: eco2-bench eco2-unit
+eco2-bench: $(ECO2)/design.json
+	signoff run $(ECO2_SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out build/signoff/weser_rx_eco2_bench
+
+# unit tests in the patched copy: those whose file list names an RTL file that a patch changes, and those of the
+# registers that the patches add
+# each unit's patched generator writes its vectors again first
+ECO2_RTL_CHANGED := $(shell sed -n 's|^+++ b/\(rtl/[^[:space:]]*\).*|\1|p' $(ECO_PATCHES) $(ECO2_PATCHES))
+ECO2_UNITS := $(sort erased_last $(patsubst tests/unit/%/files.f,%,$(wildcard tests/unit/drain_window*/files.f)) \
+  $(patsubst tests/unit/%/files.f,%,$(if $(ECO2_RTL_CHANGED),$(shell grep -lxF $(addprefix -e ,$(ECO2_RTL_CHANGED)) tests/unit/*/files.f))))
+eco2-unit: $(ECO2)/src.done
+	@mkdir -p $(ECO2)/unit; failed=0; \
+	for unit in $(ECO2_UNITS); do \
+	  log=$(CURDIR)/$(ECO2)/unit/$$unit.log; \
+	  ( cd $(ECO2_SRC) && if [ -f tests/unit/$$unit/gen_vectors.py ]; then \
+	      rm -rf tests/cases/unit_$$unit && python3 tests/unit/$$unit/gen_vectors.py || exit 1; fi && \
+	    $(call unit_test,$${unit},) ) > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && tail -1 $$log | grep -q ': [1-9][0-9]* passed, 0 failed$$'; then \
+	    echo "PASS $$(tail -1 $$log)"; \
+	  else \
+	    echo "FAIL $$unit"; tail -20 $$log | sed 's/^/    /'; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ]
