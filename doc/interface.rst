@@ -114,7 +114,7 @@ next drain ends.
 
 Drain window (release 1.3). The decoder must take a slot's soft bits within 2,000 cycles
 of the drain's start. ``STATUS`` bit [2], drain window missed, is 1 exactly while
-``DRAIN_MAX`` holds a figure above 2,000; it is not stored apart from ``DRAIN_MAX``. So:
+``DRAIN_MAX`` holds a figure above 2,000. So:
 
 * it sets at the ``clk`` edge at which ``DRAIN_MAX`` takes the figure of a drain longer than
   2,000 cycles: the edge that follows the handshake of the drain's last beat (carrier 5,
