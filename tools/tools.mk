@@ -62,6 +62,12 @@ GATE_MODELS := -v $(KIT_CELLS)/sg13g2_udp.v -v $(KIT_CELLS)/sg13g2_stdcell.v +de
     $(foreach size,256x48 512x64 64x64,RM_IHPSG13_1P_$(size)_c2_bm_bist.v))
 gate_sim = $(SIM) sim -f $(1) $(2) $(GATE_MODELS) -nospecify -f $(4) --top $(3) --seed 1
 
-# $(call netlist_json,NETLIST,JSON): a netlist's cells and nets in JSON, with the pin directions of the kit's cells and macros
-netlist_json = $(SYNTH) json $(addprefix --lib ,$(EQUIV_LIBERTY)) --top $(TOP) -o $(2) $(1) > $(2).log 2>&1 \
+# $(call netlist_json,NETLIST,JSON[,TOP]): a netlist's cells and nets in JSON, with the pin directions of the kit's cells and macros
+netlist_json = $(SYNTH) json $(addprefix --lib ,$(EQUIV_LIBERTY)) --top $(or $(3),$(TOP)) -o $(2) $(1) > $(2).log 2>&1 \
   || { tail -20 $(2).log; exit 1; }
+
+# $(call synthesize_cells,TOP,CELLS,VERILOG,NETLIST): TOP of VERILOG in the kit's CELLS alone, such as a set of spare cells
+CELL_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+synthesize_cells = $(SYNTH) --top $(1) --lib $(CELL_LIBERTY) \
+  $$(sed -n 's/^ *cell *( *"\{0,1\}\([A-Za-z0-9_]*\).*/\1/p' $(CELL_LIBERTY) | grep -vxF $(addprefix -e ,$(2)) | sed 's/^/--dont-use /') \
+  -o $(4) $(3) > $(4).log 2>&1 || { tail -20 $(4).log; exit 1; }
