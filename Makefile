@@ -508,9 +508,55 @@ eco2-unit: $(ECO2)/src.done
 	      rm -rf tests/cases/unit_$$unit && python3 tests/unit/$$unit/gen_vectors.py || exit 1; fi && \
 	    $(call unit_test,$${unit},) ) > $$log 2>&1; status=$$?; \
 	  if [ $$status -eq 0 ] && tail -1 $$log | grep -q ': [1-9][0-9]* passed, 0 failed$$'; then \
-	    echo "PASS $$(tail -1 $$log)"; \
+	    echo "PASS $$(tail -1 $$log)"; grep -h 'in the listed miss' $$log | sed 's/^/    /'; \
 	  else \
 	    echo "FAIL $$unit"; tail -20 $$log | sed 's/^/    /'; failed=$$((failed + 1)); \
 	  fi; \
 	done; \
 	[ $$failed -eq 0 ]
+
+# the ECO's stages on the routed database of release 1.1
+# the changed cones are mapped onto release 1.1's spare set (flow/eco_settings.tcl), and only the nets whose pins
+# change are routed again
+ECO2_MAP := $(ECO2)/map
+ECO2_SPARE_CELLS := sg13g2_inv_1 sg13g2_buf_2 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1 \
+  sg13g2_xor2_1 sg13g2_sdfrbpq_1
+$(ECO2_MAP)/cones.stamp: $(ECO2)/synth/$(TOP).v $(ECO)/9_eco.odb FORCE
+	$(call stamp,$(ECO)/9_eco.v $(ECO)/9_eco.def $(ECO2)/synth/$(TOP).v scripts/eco2_map.py scripts/eco_cones.py,$(SYNTH_VERSION))
+$(ECO2_MAP)/cones.v: $(ECO2_MAP)/cones.stamp
+	$(call netlist_json,$(ECO)/9_eco.v,$(ECO2_MAP)/released.json)
+	$(call netlist_json,$(ECO2)/synth/$(TOP).v,$(ECO2_MAP)/patched.json)
+	python3 scripts/eco2_map.py cones $(ECO2_MAP)/released.json $(ECO2_MAP)/patched.json $(ECO)/9_eco.def \
+	  --verilog $@ --description $(ECO2_MAP)/cones.json > $(ECO2_MAP)/cones.log 2>&1 || { tail -20 $(ECO2_MAP)/cones.log; exit 1; }
+	@grep -v ': input ' $(ECO2_MAP)/cones.log
+$(ECO2_MAP)/map.tcl: $(ECO2_MAP)/cones.v
+	$(call synthesize_cells,eco2_cones,$(ECO2_SPARE_CELLS),$<,$(ECO2_MAP)/cones_mapped.v)
+	$(call netlist_json,$(ECO2_MAP)/cones_mapped.v,$(ECO2_MAP)/cones_mapped.json,eco2_cones)
+	python3 scripts/eco2_map.py map $(ECO2_MAP)/cones.json $(ECO2_MAP)/cones_mapped.json $(ECO2_MAP)/released.json \
+	  $(ECO2_MAP)/patched.json $(ECO)/9_eco.def --tcl $@ --table $(ECO2_MAP)/map.rst > $(ECO2_MAP)/map.log 2>&1 \
+	  || { tail -20 $(ECO2_MAP)/map.log; exit 1; }
+	@cat $(ECO2_MAP)/map.log
+$(ECO2)/10a_edit.stamp: $(ECO2_MAP)/map.tcl FORCE
+	$(call stamp,$< $(ECO)/9_eco.def $(FLOW_COMMON) flow/eco2_edit.tcl,$(PNR_VERSION))
+$(ECO2)/10a_edit.odb: $(ECO2)/10a_edit.stamp
+	$(call route_script,flow/eco2_edit.tcl,$(ECO2)/10a_edit.log,FLOW_OUT=$(ECO2) FLOW_FROM=$(ECO)/9_eco.odb ECO2_MAP=$(ECO2_MAP)/map.tcl)
+$(ECO2)/10b_route.stamp: $(ECO2)/10a_edit.odb FORCE
+	$(call stamp,$(ECO2)/10a_edit.def $(FLOW_COMMON) flow/eco2_route.tcl,$(PNR_VERSION))
+$(ECO2)/10b_route.odb: $(ECO2)/10b_route.stamp
+	$(call route_script,flow/eco2_route.tcl,$(ECO2)/10b_route.log,FLOW_OUT=$(ECO2) FLOW_FROM=$(ECO2)/10a_edit.odb)
+.PHONY: eco2-map eco2-edit eco2-route
+eco2-map: $(ECO2_MAP)/map.tcl
+eco2-edit: $(ECO2)/10a_edit.odb
+eco2-route: $(ECO2)/10b_route.odb
+$(ECO2)/10_eco.stamp: $(ECO2)/10b_route.odb FORCE
+	$(call stamp,$(ECO2)/10b_route.def $(ECO2_MAP)/map.tcl $(FLOW_COMMON) flow/eco2_final.tcl,$(PNR_VERSION))
+$(ECO2)/10_eco.odb: $(ECO2)/10_eco.stamp
+	$(call route_script,flow/eco2_final.tcl,$(ECO2)/10_eco.log,FLOW_OUT=$(ECO2) FLOW_FROM=$(ECO2)/10b_route.odb ECO2_MAP=$(ECO2_MAP)/map.tcl)
+$(ECO2)/gds.stamp: $(ECO2)/10_eco.odb FORCE
+	$(call stamp,$(ECO2)/10_eco.def flow/gds.py,$(shell $(KLAYOUT) -v))
+$(ECO2)/$(TOP).gds: $(ECO2)/gds.stamp
+	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(ECO2)/10_eco.def -rd gds_file=$@ -rd top=$(TOP) \
+	  > $(ECO2)/gds.log 2>&1 || { tail -20 $(ECO2)/gds.log; exit 1; }
+.PHONY: eco2 eco2-gds
+eco2: $(ECO2)/10_eco.odb
+eco2-gds: $(ECO2)/$(TOP).gds
