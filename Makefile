@@ -560,3 +560,39 @@ $(ECO2)/$(TOP).gds: $(ECO2)/gds.stamp
 .PHONY: eco2 eco2-gds
 eco2: $(ECO2)/10_eco.odb
 eco2-gds: $(ECO2)/$(TOP).gds
+
+# release 1.3's views, its own checks and its sign-off
+ECO2_VIEWS := $(ECO2)/views
+$(eval $(call view_rules,$(ECO2_VIEWS),$(ECO2)/10_eco.odb,$(ECO2)/$(TOP).gds))
+ECO2_VIEW_FILES := $(call view_files,$(ECO2_VIEWS))
+views: $(ECO2_VIEW_FILES)
+.PHONY: eco2-views eco2-read-views eco2-signoff-run eco2-early eco2-scan-sim eco2-x-check eco2-clock-report eco2-loop-report \
+  eco2-check-floorplan eco2-picture
+eco2-views: $(ECO2_VIEW_FILES)
+eco2-read-views: $(ECO2_VIEW_FILES) $(ECO_VIEW_FILES)
+	python3 scripts/read_views.py $(ECO2_VIEWS) --config $(ECO2_SIGNOFF_CONFIG) --same-lef $(ECO_VIEWS)/$(TOP).lef
+eco2-signoff-run: $(ECO2)/design.json $(ECO2)/$(TOP).gds
+	signoff run $(ECO2_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)
+# the edited database before routing, with the ECO's constraints
+eco2-early: $(ECO2)/design.json $(ECO2)/10a_edit.odb
+	signoff run $(ECO2_SIGNOFF_CONFIG) --early $(ECO2)/10a_edit.def
+eco2-scan-sim: $(ECO2)/10_eco.odb
+	@$(MAKE) --no-print-directory scan-sim GATE_NETLIST=$(ECO2)/10_eco.v SCAN_NETLIST=$(ECO2)/10_eco.v \
+	  SCAN_LOG=$(ECO2_MAP)/map.rst SCANSIM_OUT=build/scansim_eco2
+eco2-x-check: $(ECO2)/10_eco.odb
+	@$(MAKE) --no-print-directory x-check GATE_NETLIST=$(ECO2)/10_eco.v SCANSIM_OUT=build/scansim_eco2 X_CHECK_ID=57520003
+eco2-clock-report: $(ECO2)/10_eco.odb
+	@$(MAKE) --no-print-directory clock-report CLOCK_DESIGN=$(ECO2)/10_eco.odb CHECK_OUT=$(ECO2)
+eco2-loop-report: $(ECO2)/10_eco.odb
+	@$(MAKE) --no-print-directory loop-report LOOP_DESIGN=$(ECO2)/10_eco.odb CHECK_OUT=$(ECO2) SIGNOFF_CONFIG=$(ECO2_SIGNOFF_CONFIG)
+eco2-check-floorplan: $(ECO2)/10_eco.odb
+	@$(MAKE) --no-print-directory check-floorplan CHECK_PLACED=$(ECO2)/10_eco CHECK_OUT=$(ECO2)
+
+# picture of release 1.3's layout, with the spares that it uses marked
+eco2-picture: $(ECO2)/$(TOP)_eco2.png
+$(ECO2)/$(TOP)_eco2.png: $(ECO2)/10_eco.odb $(ECO2_MAP)/map.tcl scripts/layout_picture.py
+	sed -n 's/^  {\(spare_[a-z_0-9]*\)}.*/\1/p' $(ECO2_MAP)/map.tcl > $(ECO2)/used_spares.txt
+	$(PYTHON_EXE) scripts/layout_picture.py $(ECO2)/10_eco.def $@ 800 $(ECO2)/used_spares.txt "spares used in release 1.3" \
+	  > $(ECO2)/picture.log 2>&1 \
+	  || { tail -20 $(ECO2)/picture.log; exit 1; }
+	@cat $(ECO2)/picture.log

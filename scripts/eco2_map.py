@@ -638,11 +638,15 @@ def mapping(args):
                     f"ahead of {hookup['before'].split('$')[0]} ({hookup['scan_far']:.0f} um)")
     for name, cell_type, match in reused:
         text.append(f"a mapped {cell_type.replace('sg13g2_', '')} gave way to the released net of {match[0]} {match[1]}")
-    with open(args.table, "w") as file:
-        file.write("\n".join(text) + "\n")
+    # the chains after the ECO, for the scan shift run to agree with
+    for chain, flops in sorted(chains.items()):
+        length = lengths.get(chain, len(flops))
+        text.append(f"chain {chain} on {'clk' if chain < args.clock_chains else 'pclk'}, {length} flops")
     used = {}
     for spare in assigned.values():
         used[places[spare][0]] = used.get(places[spare][0], 0) + 1
+    with open(args.table, "w") as file:
+        file.write("\n".join(text) + "\n")
     print("eco2_map: spares used " + ", ".join(f"{count} {master.replace('sg13g2_', '')}"
                                              for master, count in sorted(used.items())))
     print("\n".join(text))

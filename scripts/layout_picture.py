@@ -11,6 +11,8 @@ def_file, png_file = sys.argv[1:3]
 width = int(sys.argv[3]) if len(sys.argv) > 3 else 800
 # an ECO's list of added cells, which are drawn over the units, spare cells apart
 added_file = sys.argv[4] if len(sys.argv) > 4 else None
+# with a label, every listed cell is drawn alike under that label, spares too
+added_label = sys.argv[5] if len(sys.argv) > 5 else None
 
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
 lef_files = [os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")] + sorted(
@@ -192,7 +194,7 @@ if added_file:
     for name in added:
         if name not in cells or physical_cells.match(cells[name][0]):
             continue
-        layer = spare_layer if name.startswith("spare_") else added_layer
+        layer = spare_layer if name.startswith("spare_") and not added_label else added_layer
         top.shapes(layer).insert(db.Box(*[round(value / layout.dbu) for value in cells[name][1]]).enlarged(mark, mark))
 
 # die and engine region
@@ -203,7 +205,9 @@ for region in regions.values():
 
 # legend below the die, in two rows, or three for an ECO's picture
 entries = [(name, colour) for _, name, _, colour in units] + [("other cells", other_colour)]
-if added_file:
+if added_label:
+    entries += [(added_label, added_colour)]
+elif added_file:
     entries += [("added in release 1.1", added_colour), ("spare cells", spare_colour)]
 columns = 4 if len(entries) > 8 else (len(entries) + 1) // 2
 column_width = (die[2] - die[0]) / columns

@@ -13,7 +13,10 @@ gds = "build/eco2/weser_rx.gds"
 start = "build/eco/9_eco.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "release 1.3 adds the drain-window flag by rewiring release 1.1's spare gates, and changes no cell"
+reason = "release 1.3 adds the drain-window flag by rewiring release 1.1's spare cells, and changes no cell"
+# the two spare flops that take drain_long and drain_missed join the clock tree, as the map in
+# build/eco2/map/map.rst gives them
+except = ["spare_registers_1_14", "spare_registers_1_15"]
 
 # the ECO's own targets, derived in the specification's section on release 1.3
 [[goal]]
@@ -31,6 +34,12 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# the nets whose pins the mapping changes: 22 new, 24 released that gain or lose a pin,
+# 12 ties of the used spares and 2 clock leaves
+[[goal]]
+figure = "nets_rerouted"
+max = 60
 
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
