@@ -939,6 +939,137 @@ macro hold          0.1 ns      0.1 ns      unchanged, no macro pin was compared
 On the layout with these margins the smallest differences were 0.022 ns (setup) and 0.009
 ns (hold), and ``make signoff`` prints the table again after each sign-off of the grade.
 
+Release 1.3
+-----------
+
+Release 1.3 adds the drain-window flag (``STATUS`` bit 2, ``irq``) and raises the revision in
+``ID`` and ``vendor_n_imp_id`` to 3, as ``doc/interface.rst`` specifies. The chip has taken
+release 1.1's base layers, so the change is made in metal alone on release 1.1's routed
+database: release 1.1's spare cells are rewired, and no cell is added, removed, moved or
+resized. Releases 1.0, 1.1 and 1.2 stay as they are. Release 1.2 has no spare cells and does
+not carry the change.
+
+Logic. Two flops carry the flag:
+
+* ``drain_long`` follows ``drain_count > 2000``. It is cleared with the count by
+  ``tlast_seen`` and set when the count's low 11 bits read 2,000 and the count moves on.
+  Since the count starts at zero and saturates, it passes 2,000 before its low bits can
+  read 2,000 again, so 11 bits are enough.
+* ``drain_missed`` follows ``DRAIN_MAX > 2000``. It stands under ``DRAIN_MAX``'s own clock
+  gate and takes ``frame_end & drain_long``, as ``DRAIN_MAX`` takes ``frame_end ?
+  drain_count : 0``. It can only change when that gate opens: it rises only with a
+  ``DRAIN_MAX`` update to a figure above 2,000 (``frame_end`` with a count above
+  ``DRAIN_MAX``), and it falls only with the clearing write.
+
+``STATUS`` bit 2 reads ``drain_missed``, and ``irq`` is the error bank's level OR
+``drain_missed``. Two assertions in ``regs`` hold both flops to their definitions in every
+testbench run. A comparator on ``DRAIN_MAX`` alone would need no flop, but its 32 bits take
+33 gates of the spare types and seven or eight levels between ``DRAIN_MAX`` and ``irq``,
+whose inside budget is 4.134 ns with 1.844 ns already used (release 1.0's Liberty view).
+The two flops need 20 gates, and ``irq`` gains only an OR behind a flop.
+
+Mapping onto the spares. ``make eco2-map`` compares release 1.1's routed netlist with the
+patched RTL's netlist on random words at every register, clock gate, macro and port, as
+release 1.1's ECO did. Three released pins change: the ``D`` inputs of ``u_regs.rdata_q[0]``
+and ``rdata_q[2]`` and the ``irq`` port, each of which keeps its released net and gains one
+OR term (the ``ID`` and ``vendor_n_imp_id`` decode, the ``STATUS`` decode with
+``drain_missed``, and ``drain_missed``). The two new flops' data cones are taken from the
+patched netlist back to released nets that carry the same values. Those cones are then
+synthesized in the spare set's nine cell types alone, and each gate takes the free spare of
+its type nearest to its loads, starting from the released pins. Released nets serve where
+they carry a needed value: the drain counter's bits, ``tlast_seen``, the inverted
+``frame_end``, the decodes of ``STATUS`` and of ``ID`` with ``vendor_n_imp_id`` from the
+read multiplexer, and an inverted count bit and a positive ``STATUS`` decode in place of two
+mapped inverters. The script (``scripts/eco2_map.py``) writes the table below to
+``build/eco2/map/map.rst``; this copy is from run R15.
+
+===================  ========  =======================  =====================  =================  =====================
+new cell             function  spare                    group                  to its loads (um)  drives
+===================  ========  =======================  =====================  =================  =====================
+u_regs.drain_long    flop      spare_registers_1_15     spare_registers_1      -
+u_regs.drain_missed  flop      spare_registers_1_14     spare_registers_1      -
+g1                   o21ai_1   spare_registers_0_11     spare_registers_0      72                 u_regs.rdata_q[2] D
+g2                   inv_1     spare_registers_0_0      spare_registers_0      1                  g1
+g3                   inv_1     spare_sequencer_0_0      spare_sequencer_0      107                irq (at rebuffer2054)
+g4                   nor2_1    spare_sequencer_0_7      spare_sequencer_0      2                  g3
+g5                   nand2_1   spare_registers_0_5      spare_registers_0      62                 u_regs.rdata_q[0] D
+g6                   inv_1     spare_registers_0_1      spare_registers_0      17                 g5
+g7                   inv_1     spare_error_records_1_0  spare_error_records_1  160                g1
+g8                   nor2_1    spare_registers_1_7      spare_registers_1      15                 u_regs.drain_missed D
+g9                   inv_1     spare_registers_1_1      spare_registers_1      16                 u_regs.drain_long D
+g10                  nand2_1   spare_registers_1_6      spare_registers_1      13                 g9
+g11                  o21ai_1   spare_registers_1_11     spare_registers_1      2                  g10
+g12                  inv_1     spare_registers_1_0      spare_registers_1      6                  g11, g8
+g13                  nand2_1   spare_registers_1_4      spare_registers_1      17                 g11
+g14                  nor2_1    spare_registers_1_8      spare_registers_1      13                 g13
+g15                  inv_1     spare_error_records_1_1  spare_error_records_1  202                g14
+g16                  nor2_1    spare_error_records_1_9  spare_error_records_1  2                  g15
+g17                  nand2_1   spare_registers_1_5      spare_registers_1      21                 g11
+g18                  nor2_1    spare_registers_1_9      spare_registers_1      25                 g17
+g19                  nand2_1   spare_registers_0_4      spare_registers_0      193                g18
+g20                  nand2_1   spare_registers_0_6      spare_registers_0      194                g18
+g21                  nor2_1    spare_registers_0_7      spare_registers_0      160                g17
+g22                  inv_1     spare_error_records_0_0  spare_error_records_0  246                g21
+g23                  nor2_1    spare_error_records_0_8  spare_error_records_0  13                 g22
+===================  ========  =======================  =====================  =================  =====================
+
+The change uses 23 of the 140 spare gates and 2 of the 20 spare flops: 18 cells of the two
+groups over the registers, 5 of the error bank's groups and 2 of ``spare_sequencer_0``. The
+farthest gate stands 246 um from its load. The irq term stands in
+``spare_sequencer_0``, on the way from the error bank's ``irq`` flop to the port's buffer.
+
+Clock and scan of the used flops. Each flop takes its clock from the nearest leaf of its tree
+that drives fewer than eight sinks (the kit's fanout limit), its reset from the core reset
+net of the nearest flop with room, and a place in the nearest of the shortest ``clk``
+chains, ahead of that chain's flop nearest to it, so the seven chains stay within one flop
+of each other:
+
+=======================  ===========================  ================  =========================
+flop                     clock                        reset             scan
+=======================  ===========================  ================  =========================
+``drain_long``           ``clk`` leaf                 as                chain 4, ahead of
+(``spare_registers_1_15``)  ``clkbuf_leaf_30_clk_``      ``drain_count[4]``  ``drain_erased[2]``,
+                         ``trunk_net_4``, 326 um      (11 um)           169 um
+``drain_missed``         ``u_drain_max_gate`` leaf    as                chain 3, ahead of
+(``spare_registers_1_14``)  ``clkbuf_leaf_4__000524_``,  ``drain_max[12]``  ``erased_last[10]``,
+                         12 um                        (11 um)           205 um
+=======================  ===========================  ================  =========================
+
+``drain_missed`` needs no gate of its own, since ``DRAIN_MAX``'s gate opens at every cycle
+in which it can change. ``drain_long`` runs on the free clock: it changes at most twice in a
+drain, the spare set holds no clock gate, and a gate for one flop would cost about as much
+power as it saves. The nearest ``clk`` leaves of the register block already drive eight
+sinks, so ``drain_long``'s clock comes from a leaf 326 um away, which R15 found to leave
++0.23 ns of hold on the flop's data input at the fast corner.
+
+Bounds of the ECO. The targets of ``signoff/weser_rx_eco2.toml``, derived from the mapping
+before the first recorded run:
+
+==================  =======  ===============================================================
+figure              bound    derivation
+==================  =======  ===============================================================
+``cells_added``     0        a metal-only change
+``cells_removed``   0        unused ties and spares stay in place
+``cells_moved``     0
+``cells_resized``   0
+``nets_rerouted``   65       the nets whose pins the mapping changes: 23 new gate outputs,
+                             2 new flop outputs, 24 released nets that gain or lose a pin
+                             (15 cone inputs, the 3 nets that the changed pins leave, 2
+                             reset nets, 2 scan enable nets and 2 chain links), 14 tie
+                             nets of the used spares and 2 clock leaves
+==================  =======  ===============================================================
+
+The ECO's stages, each a script on the database of the one before (``make eco2``):
+
+* ``flow/eco2_edit.tcl`` rewires the spares, the changed pins and the flops' clock, reset
+  and scan pins, and lists the nets whose pins changed
+* ``flow/eco2_route.tcl`` routes those nets again, globally and then in detail, and
+  nothing else; antennas are left to the router's layer changes, since a diode is a cell
+* ``flow/eco2_final.tcl`` checks the wiring, reports the new paths in both modes and writes
+  the netlist, which is the sign-off's ``files.synth``
+
+Hold or slew fixes would use unused spares or routing alone; R15 needed none.
+
 Verification
 ------------
 

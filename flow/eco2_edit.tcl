@@ -85,7 +85,7 @@ proc map_net {spec} {
 
 # spare flops: data, clock from a leaf of their tree, core reset, and a place in a scan chain
 # the leaf, reset net and chain place are the map's, which took them nearest the spare within the fanout limit
-foreach {spare register data leaf reset before} $eco2_flops {
+foreach {spare register data leaf reset before enable} $eco2_flops {
   set flop [find_inst $spare]
   set q_net [map_net [list new $spare Q]]
   touch $q_net
@@ -94,7 +94,7 @@ foreach {spare register data leaf reset before} $eco2_flops {
   move_pin [$flop findITerm RESET_B] [[find_iterm $reset RESET_B] getNet]
   set next_scan [find_iterm $before SCD]
   move_pin [$flop findITerm SCD] [$next_scan getNet]
-  move_pin [$flop findITerm SCE] [[find_iterm $before SCE] getNet]
+  move_pin [$flop findITerm SCE] [[find_iterm $enable SCE] getNet]
   move_pin $next_scan $q_net
   puts "eco2: $spare takes $register, clocked from $leaf, reset as $reset, scanned ahead of $before"
 }

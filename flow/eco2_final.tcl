@@ -23,7 +23,7 @@ set used {}
 foreach {spare master pins} $eco2_gates {
   lappend used $spare
 }
-foreach {spare register data leaf reset before} $eco2_flops {
+foreach {spare register data leaf reset before enable} $eco2_flops {
   lappend used $spare
 }
 extract_parasitics -for_timing -ext_model_file $extraction_rules

@@ -79,19 +79,24 @@ def changed_endpoints(old, new, old_signatures, new_signatures):
     return changed, new_state, new_endpoints
 
 
-def reusable_nets(old, old_signatures, placed):
-    """Released nets by value, each taken at its driver pin; buffers and constants are never taken."""
+def reusable_nets(old, old_signatures, placed, loads, limit):
+    """Released nets by value that can take another load under the fanout limit, each by its driver pin.
+
+    Of several nets of one value, a gate's is taken before a buffer's, and then the one with the most room.
+    Constants are never taken, since a rare condition could look constant on the random words."""
     found = {}
     zero = np.zeros(Signatures.WORDS, dtype=np.uint64)
     for bit, (name, pin) in sorted(old["drivers"].items()):
-        cell = old["cells"][name]
-        if is_buffer(cell["type"]) or name not in placed:
+        room = limit - len(loads.get(bit, []))
+        if name not in placed or room <= 0:
             continue
         value = old_signatures.of_bit(bit)
         if np.array_equal(value, zero) or np.array_equal(~value, zero):
             continue
-        found.setdefault(value.tobytes(), (name, pin))
-    return found
+        rank = (is_buffer(old["cells"][name]["type"]), -room, name)
+        if value.tobytes() not in found or rank < found[value.tobytes()][0]:
+            found[value.tobytes()] = (rank, (name, pin))
+    return {key: entry for key, (rank, entry) in found.items()}
 
 
 def port_cut(old, port_label):
@@ -182,7 +187,7 @@ def cones(args):
     changed, new_state, new_endpoints = changed_endpoints(old, new, old_signatures, new_signatures)
     changed = [key for key in changed if not (key[0] == "port" and re.fullmatch(args.ignore_ports, key[1]))]
     places = read_components(args.layout)
-    reusable = reusable_nets(old, old_signatures, set(places))
+    reusable = reusable_nets(old, old_signatures, set(places), loads_of(old), args.fanout_limit)
     old_endpoints = endpoints(old)
     candidates = Candidates(old, old_signatures, reusable, places)
 
@@ -278,9 +283,15 @@ def cones(args):
         if is_state(cell["type"]):
             bit_inputs[bit] = add_input(None, ["pin", name, pin])
             continue
-        match = reusable.get(new_signatures.of_bit(bit).tobytes())
+        value = new_signatures.of_bit(bit)
+        match = reusable.get(value.tobytes())
         if match and not is_buffer(cell["type"]):
             bit_inputs[bit] = add_input(None, ["pin", match[0], match[1]])
+            continue
+        # where every net of the value is full, its complement serves through the synthesis's inversion
+        match = reusable.get((~value).tobytes())
+        if match and not is_buffer(cell["type"]):
+            bit_inputs[bit] = "(~" + add_input(None, ["pin", match[0], match[1]]) + ")"
             continue
         gates[bit] = (name, pin)
         for label, (bit_in, direction) in cell["pins"].items():
@@ -447,7 +458,7 @@ def mapping(args):
                 del pending[name]
 
     # a mapped gate whose value a released net carries is replaced by that net
-    reusable = reusable_nets(old, old_signatures, set(places))
+    reusable = reusable_nets(old, old_signatures, set(places), loads, fanout_limit)
     reused = []
     for name, gate in sorted(gates.items()):
         match = reusable.get(values[gate["out"]].tobytes())
@@ -541,6 +552,27 @@ def mapping(args):
         assigned[name] = take(gates[name]["type"], target)
         far[name] = distance(centre(places, assigned[name]), target)
 
+    # nets that the new pins join stay within the fanout limit
+    room = {}
+
+    def room_of(bit):
+        return room.setdefault(bit, fanout_limit - len(loads.get(bit, [])))
+
+    by_value = {}
+    for bit, (name, pin) in old["drivers"].items():
+        if name in places:
+            by_value.setdefault(old_signatures.of_bit(bit).tobytes(), []).append(bit)
+
+    def with_room(bit, here):
+        """bit if it has room for one more load, else the nearest released net of its value that has."""
+        if room_of(bit) <= 0:
+            others = [other for other in by_value.get(old_signatures.of_bit(bit).tobytes(), []) if room_of(other) > 0]
+            if not others:
+                sys.exit(f"eco2_map: no net of the value of {old['drivers'][bit]} has room for another load")
+            bit = min(others, key=lambda other: (distance(centre(places, old["drivers"][other][0]), here), other))
+        room[bit] -= 1
+        return bit
+
     # each flop's clock leaf, reset and place in a chain
     chains = scan_chains(old, loads)
     lengths = {chain: len(flops) for chain, flops in chains.items() if chain < args.clock_chains}
@@ -551,25 +583,43 @@ def mapping(args):
         kind, *where = flop["CLK"]
         root = next(b for b, (label, d) in old["ports"].items() if label == where[0]) if kind == "port" \
             else old["cells"][where[0]]["pins"][where[1]][0]
-        leaves = [bit for bit in clock_leaves(old, loads, root) if len(loads.get(bit, [])) < fanout_limit]
+        leaves = [bit for bit in clock_leaves(old, loads, root) if room_of(bit) > 0]
         leaf = min(leaves, key=lambda bit: distance(centre(places, old["drivers"][bit][0]), here))
+        room[leaf] -= 1
         reset_value = Signatures(new, functions).of_bit(
             next(b for b, driver in new["drivers"].items() if driver == tuple(flop["RESET_B"][1:])))
         resets = [(name, cell) for name, cell in old["cells"].items()
                   if "RESET_B" in cell["pins"] and name in places
-                  and len(loads.get(cell["pins"]["RESET_B"][0], [])) < fanout_limit
+                  and room_of(cell["pins"]["RESET_B"][0]) > 0
                   and np.array_equal(old_signatures.of_bit(cell["pins"]["RESET_B"][0]), reset_value)]
         if not resets:
             sys.exit(f"eco2_map: no released reset net with room for {flop['name']}")
         reset = min(resets, key=lambda entry: distance(centre(places, entry[0]), here))[0]
+        room[old["cells"][reset]["pins"]["RESET_B"][0]] -= 1
         shortest = min(lengths.values())
         choices = [(distance(centre(places, name), here), name, chain) for chain, flops in chains.items()
                    if lengths.get(chain) == shortest for name in flops]
         far_scan, after, chain = min(choices)
         lengths[chain] += 1
+        enable = with_room(old["cells"][after]["pins"]["SCE"][0], here)
+        enable_from = next(name for name, cell in old["cells"].items()
+                           if cell["pins"].get("SCE", (None,))[0] == enable)
         hookups[flop["name"]] = {"leaf": old["drivers"][leaf], "reset": reset, "chain": chain, "before": after,
                                  "leaf_far": distance(centre(places, old["drivers"][leaf][0]), here),
-                                 "reset_far": distance(centre(places, reset), here), "scan_far": far_scan}
+                                 "reset_far": distance(centre(places, reset), here), "scan_far": far_scan,
+                                 "enable_from": enable_from}
+
+    # a released net that a new gate reads keeps within the fanout limit, or the gate reads another of its value
+    driver_bits = {driver: bit for bit, driver in old["drivers"].items()}
+    overrides = {}
+    for name in order:
+        for pin, bit in sorted(gates[name]["pins"].items()):
+            if pin in OUTPUT_PINS or bit not in sources or sources[bit][0] != "pin":
+                continue
+            own = driver_bits[(sources[bit][1], sources[bit][2])]
+            chosen = with_room(own, centre(places, assigned[name]))
+            if chosen != own:
+                overrides[(name, pin)] = ["pin", *old["drivers"][chosen]]
 
     def net_name(bit):
         if bit in sources:
@@ -586,10 +636,12 @@ def mapping(args):
     lines.append("set eco2_gates {")
     for name in order:
         gate = gates[name]
-        pins = " ".join(f"{pin} {net_name(bit)}" for pin, bit in sorted(gate["pins"].items()))
+        pins = " ".join(f"{pin} " + ("{" + " ".join("{" + word + "}" for word in overrides[(name, pin)]) + "}"
+                                     if (name, pin) in overrides else net_name(bit))
+                        for pin, bit in sorted(gate["pins"].items()))
         lines.append(f"  {{{assigned[name]}}} {gate['type']} {{{pins}}}")
     lines.append("}")
-    lines.append("# spare flop, register name, data net, clock leaf driver, reset from, scan place before")
+    lines.append("# spare flop, register name, data net, clock leaf driver, reset from, scan place before, scan enable from")
     lines.append("set eco2_flops {")
     for flop in description["flops"]:
         spare = assigned[flop["name"]]
@@ -597,7 +649,7 @@ def mapping(args):
         data = net_name(next(bit for bit, port in port_of.items() if port == output["name"]))
         hookup = hookups[flop["name"]]
         lines.append(f"  {{{spare}}} {{{flop['name']}}} {data} {{{hookup['leaf'][0]}}} {{{hookup['reset']}}} "
-                     f"{{{hookup['before']}}}")
+                     f"{{{hookup['before']}}} {{{hookup['enable_from']}}}")
     lines.append("}")
     lines.append("# released load pin and its new net")
     lines.append("set eco2_changed_pins {")
@@ -614,17 +666,31 @@ def mapping(args):
     def group_of(name):
         return name.rsplit("_", 1)[0]
 
-    table = [("new cell", "function", "spare", "group", "to its loads (um)")]
+    label = {name: f"g{index + 1}" for index, name in enumerate(order)}
+
+    def drives(name):
+        found = []
+        for kind, load in gate_loads.get(gates[name]["out"], []):
+            if kind == "gate":
+                found.append(label[load])
+            else:
+                entry = outputs[load]
+                if entry["kind"] == "port":
+                    found.append(f"{entry['port']} (at {entry['cut'][0]})")
+                else:
+                    found.append(f"{entry['cell'].split('$')[0]} {entry['pin']}")
+        return ", ".join(sorted(found))
+
+    table = [("new cell", "function", "spare", "group", "to its loads (um)", "drives")]
     for flop in description["flops"]:
         spare = assigned[flop["name"]]
-        table.append((flop["name"].split("$")[0], "flop", spare, group_of(spare), "-"))
+        table.append((flop["name"].split("$")[0], "flop", spare, group_of(spare), "-", ""))
     for name in order:
         gate = gates[name]
-        table.append((f"g{len(table) - len(description['flops'])}", gate["type"].replace("sg13g2_", ""),
-                      assigned[name], group_of(assigned[name]), f"{far[name]:.0f}"))
-    rows = [table]
+        table.append((label[name], gate["type"].replace("sg13g2_", ""), assigned[name], group_of(assigned[name]),
+                      f"{far[name]:.0f}", drives(name)))
     text = []
-    widths = [max(len(str(row[column])) for row in table) for column in range(5)]
+    widths = [max(len(str(row[column])) for row in table) for column in range(6)]
     rule = "  ".join("=" * width for width in widths)
     text += [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(table[0], widths)).rstrip(), rule]
     for row in table[1:]:
@@ -636,6 +702,9 @@ def mapping(args):
         text.append(f"{flop['name'].split('$')[0]}: clock from {hookup['leaf'][0]} ({hookup['leaf_far']:.0f} um), "
                     f"reset as {hookup['reset'].split('$')[0]} ({hookup['reset_far']:.0f} um), chain {hookup['chain']} "
                     f"ahead of {hookup['before'].split('$')[0]} ({hookup['scan_far']:.0f} um)")
+    for (name, pin), source in sorted(overrides.items()):
+        text.append(f"{label[name]} {pin} reads the net of {source[1]} {source[2]}, since the first net of its value "
+                    f"has no room under the fanout limit")
     for name, cell_type, match in reused:
         text.append(f"a mapped {cell_type.replace('sg13g2_', '')} gave way to the released net of {match[0]} {match[1]}")
     # the chains after the ECO, for the scan shift run to agree with
@@ -661,6 +730,7 @@ def main():
     step.add_argument("layout", help="DEF of the routed layout")
     step.add_argument("--top", default="weser_rx")
     step.add_argument("--ignore-ports", default="scan_out.*", help="ports that the layout adds and the RTL ties off")
+    step.add_argument("--fanout-limit", type=int, default=8)
     step.add_argument("--verilog", required=True)
     step.add_argument("--description", required=True)
     step = commands.add_parser("map")

@@ -35,11 +35,11 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# the nets whose pins the mapping changes: 22 new, 24 released that gain or lose a pin,
-# 12 ties of the used spares and 2 clock leaves
+# the nets whose pins the mapping changes: 25 new, 24 released that gain or lose a pin,
+# 14 ties of the used spares and 2 clock leaves
 [[goal]]
 figure = "nets_rerouted"
-max = 60
+max = 65
 
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
