@@ -202,7 +202,8 @@ signoff-run:
 
 # every CI step, each counted as passed or failed
 CI_STEPS ?= test-model test-unit bench bench-sizes place check-floorplan loop-report equiv early eco-bench eco-unit eco-equiv-synth \
-  g130-equiv-synth g130-place g130-check-placed g130-loop-placed g130-early
+  g130-equiv-synth g130-place g130-check-placed g130-loop-placed g130-early eco2-src eco2-unit eco2-bench eco2-equiv-synth \
+  eco2-early
 ci:
 	@scripts/run_steps.sh $(CI_STEPS)
 
