@@ -184,8 +184,8 @@ bench:
 early: $(FLOW)/5_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/5_place.def
 
-# sign-off: release 1.0's layout, release 1.1's ECO on it and release 1.2's grade, each to GDS and views, the
-# sign-off command and the project's own checks on its final design
+# sign-off: release 1.0's layout, release 1.1's ECO on it, release 1.2's grade and release 1.3's ECO on release 1.1,
+# each to GDS and views, the sign-off command and the project's own checks on its final design
 # the loop report then reads the routed database, and SIGNOFF_OPTIONS can narrow the command, as in --only slack
 SIGNOFF_OPTIONS ?=
 # the sign-off's cores, which change no figure, while the layout's thread count stays pinned
@@ -193,7 +193,8 @@ SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_STEPS ?= gds views read-views signoff-run scan-sim x-check clock-report loop-report check-floorplan \
   eco-gds eco-read-views eco-signoff-run eco-scan-sim eco-x-check eco-clock-report eco-loop-report eco-check-floorplan \
   g130-gds g130-read-views g130-signoff-run g130-correlation g130-scan-sim g130-x-check g130-clock-report g130-loop-report \
-  g130-check-floorplan
+  g130-check-floorplan eco2-gds eco2-read-views eco2-signoff-run eco2-masks eco2-scan-sim eco2-x-check eco2-clock-report \
+  eco2-loop-report eco2-check-floorplan
 .PHONY: signoff signoff-run
 signoff:
 	@LOOP_DESIGN=$(FLOW)/8_final.odb scripts/run_steps.sh $(SIGNOFF_STEPS)
@@ -588,6 +589,14 @@ eco2-loop-report: $(ECO2)/10_eco.odb
 	@$(MAKE) --no-print-directory loop-report LOOP_DESIGN=$(ECO2)/10_eco.odb CHECK_OUT=$(ECO2) SIGNOFF_CONFIG=$(ECO2_SIGNOFF_CONFIG)
 eco2-check-floorplan: $(ECO2)/10_eco.odb
 	@$(MAKE) --no-print-directory check-floorplan CHECK_PLACED=$(ECO2)/10_eco CHECK_OUT=$(ECO2)
+
+# release 1.3 against release 1.1 mask by mask: the same placed cells, and changes on Metal1 to Metal5 alone
+ECO2_MASKS := Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
+.PHONY: eco2-masks
+eco2-masks: $(ECO2)/$(TOP).gds $(ECO)/$(TOP).gds
+	$(PYTHON_EXE) scripts/mask_compare.py $(ECO)/$(TOP).gds $(ECO2)/$(TOP).gds --allow $(ECO2_MASKS) > $(ECO2)/masks.log 2>&1 \
+	  || { cat $(ECO2)/masks.log; exit 1; }
+	@cat $(ECO2)/masks.log
 
 # picture of release 1.3's layout, with the spares that it uses marked
 eco2-picture: $(ECO2)/$(TOP)_eco2.png

@@ -196,6 +196,42 @@ What changes for the chip is the timing and the power:
 Release 1.2 is a new layout from synthesis, so it needs a new set of all masks. It has no
 spare cells, so a later fix to it needs new base layers as well.
 
+Release 1.3
+-----------
+
+Release 1.3 tells the firmware when a slot drain misses the decoder's window of 2,000
+cycles. ``STATUS`` bit 2 is set while ``DRAIN_MAX`` holds a figure above 2,000, and ``irq``
+is now also high while that bit is set, so the interrupt handler reads ``STATUS`` as well as
+the error bank's ``valid_summary`` to find the source. A write to ``DRAIN_MAX`` clears both.
+``ID`` and the low word of ``vendor_n_imp_id`` read 0x5752_0003. A drain that is still
+running when the next frame's last ``s_axis_tlast`` is accepted is counted from that later
+handshake, as ``DRAIN_MAX`` has counted since release 1.0, so such a drain sets the bit only
+if its remainder passes 2,000 cycles; it takes a decoder stall of more than one frame.
+
+The change is a metal-only ECO on release 1.1's layout. Every cell of release 1.1, with its
+place and size, stays as it is, spare cells and fill included, so the chip keeps release
+1.1's base layers. The masks to make again are Metal1 to Metal5 and Via1 to Via4 (``make
+eco2-masks`` compares the two GDS files layer by layer); Cont and the layers below, and
+TopVia1, TopMetal1, TopVia2 and TopMetal2, are release 1.1's. The abstract equals release
+1.1's line for line (``make eco2-read-views``), so the chip's floorplan and routing do not
+change.
+
+The chip takes release 1.3's GDS, netlist, SPEF and timing models, which ``make views``
+writes into ``build/eco2/views``. The netlist keeps the spare cells' instance names: the two
+new flops are ``spare_registers_1_15`` (``drain_long``) and ``spare_registers_1_14``
+(``drain_missed``), and the plan's release 1.3 section maps every used spare to its
+function. The ``irq`` arc of the timing models now also starts at ``drain_missed``'s clock;
+the port keeps its budget. Scan chains 3 and 4 grow by one flop each (693 flops), and the
+chip's test program takes the new lengths from the scan shift run.
+
+Spare cells left. Release 1.3 uses 23 of the 140 spare gates and 2 of the 20 spare flops, 18
+of them from the two groups over the registers. The groups over the sequencer, the demapper
+and the engine's control are nearly whole, and a further fix in the register block would
+draw on the error bank's groups.
+
+Release 1.2 does not carry the change. It has no spare cells, so the flag would need new
+base layers there.
+
 Not checked
 -----------
 
