@@ -859,15 +859,15 @@ either layout in the same spot. Releases 1.0 and 1.1 stay as they are.
 Budgets at 130 MHz. The outside delays of the ports stay, so the inside shares lose the
 period's 1.003 ns less the 0.030 ns by which the setup uncertainty (3% of the period) falls:
 
-====================================  ===========  ===============  ===============
-path                                   outside      inside, 115 MHz  inside, 130 MHz
-====================================  ===========  ===============  ===============
-``s_axis_*`` inputs, ``s_axis_tready``  3.5 ns       4.934 ns         3.961 ns
-``m_axis_*`` outputs, ``m_axis_tready`` 4.8 ns       3.634 ns         2.661 ns
-``irq``                                4.3 ns       4.134 ns         3.161 ns
-APB inputs and outputs                 9.0 ns       10.4 ns          10.4 ns
-scan ports in ``func``                 30%          5.826 ns         5.153 ns
-====================================  ===========  ===============  ===============
+========================================  ===============  ===============  ===============
+path                                      outside          inside, 115 MHz  inside, 130 MHz
+========================================  ===============  ===============  ===============
+``s_axis_*`` inputs, ``s_axis_tready``    3.5 ns           4.934 ns         3.961 ns
+``m_axis_*`` outputs, ``m_axis_tready``   4.8 ns           3.634 ns         2.661 ns
+``irq``                                   4.3 ns           4.134 ns         3.161 ns
+APB inputs and outputs                    9.0 ns           10.4 ns          10.4 ns
+scan ports in ``func``                    30%              5.826 ns         5.153 ns
+========================================  ===============  ===============  ===============
 
 The resets and the APB crossing are bounded by one core period, 7.692 ns. The constraints
 take the core period from one variable (``constraints/core_period.sdc``), which the grade
@@ -1024,16 +1024,21 @@ net of the nearest flop with room, and a place in the nearest of the shortest ``
 chains, ahead of that chain's flop nearest to it, so the seven chains stay within one flop
 of each other:
 
-=======================  ===========================  ================  =========================
-flop                     clock                        reset             scan
-=======================  ===========================  ================  =========================
-``drain_long``           ``clk`` leaf                 as                chain 4, ahead of
-(``spare_registers_1_15``)  ``clkbuf_leaf_30_clk_``      ``drain_count[4]``  ``drain_erased[2]``,
-                         ``trunk_net_4``, 326 um      (11 um)           169 um
-``drain_missed``         ``u_drain_max_gate`` leaf    as                chain 3, ahead of
-(``spare_registers_1_14``)  ``clkbuf_leaf_4__000524_``,  ``drain_max[12]``  ``erased_last[10]``,
-                         12 um                        (11 um)           205 um
-=======================  ===========================  ================  =========================
+.. list-table::
+   :header-rows: 1
+
+   * - flop
+     - clock
+     - reset
+     - scan
+   * - ``drain_long`` (``spare_registers_1_15``)
+     - ``clk`` leaf ``clkbuf_leaf_30_clk_trunk_net_4``, 326 um
+     - as ``drain_count[4]`` (11 um)
+     - chain 4, ahead of ``drain_erased[2]``, 169 um
+   * - ``drain_missed`` (``spare_registers_1_14``)
+     - ``u_drain_max_gate`` leaf ``clkbuf_leaf_4__000524_``, 12 um
+     - as ``drain_max[12]`` (11 um)
+     - chain 3, ahead of ``erased_last[10]``, 205 um
 
 ``drain_missed`` needs no gate of its own, since ``DRAIN_MAX``'s gate opens at every cycle
 in which it can change. ``drain_long`` runs on the free clock: it changes at most twice in a

@@ -67,16 +67,16 @@ and the configuration names the power run as the sign-off does. On a clean check
 constraints and the frozen check had passed in this round; DRC, LVS, the RTL comparison,
 routing and IR had not finished and were left to the closing run.
 
-==========================  ========  ========  =========  ========  ===============
-round                       setup ns  hold ns   hold fails chains    abstract
-==========================  ========  ========  =========  ========  ===============
-1 nearest-flop stitching    not read  -0.047    4          689-704   not read
-2 balanced chains           +0.745    -0.0088   1          692-693   not read
-3 more hold margin          +0.744    -0.0126   1          692-693   not read
-4 matched clock levels      +0.744    +0.042    0          692-693   5 lines differ
-5 untouched nets kept       +0.661    +0.041    0          692-693   equal
-6 escaped names (4aca25b)   +0.661    +0.063    0          692-693   equal
-==========================  ========  ========  =========  ========  ===============
+==========================  ========  ========  ==========  ========  ===============
+round                       setup ns  hold ns   hold fails  chains    abstract
+==========================  ========  ========  ==========  ========  ===============
+1 nearest-flop stitching    not read  -0.047    4           689-704   not read
+2 balanced chains           +0.745    -0.0088   1           692-693   not read
+3 more hold margin          +0.744    -0.0126   1           692-693   not read
+4 matched clock levels      +0.744    +0.042    0           692-693   5 lines differ
+5 untouched nets kept       +0.661    +0.041    0           692-693   equal
+6 escaped names (4aca25b)   +0.661    +0.063    0           692-693   equal
+==========================  ========  ========  ==========  ========  ===============
 
 Release 1.0 (R05) had setup +0.667 ns and hold +0.063 ns. Rounds 1 to 5 timed the new flops'
 nets without their parasitics, so their hold figures are not comparable with round 6.
