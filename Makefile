@@ -19,13 +19,14 @@ CONSTRAINTS := constraints/core_period.sdc constraints/func.sdc constraints/shif
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(CONSTRAINTS)
 
 .PHONY: all synth floorplan place cts route final gds views picture final-picture check-floorplan loop-report clock-report clean FORCE \
-  test-model test-unit $(UNIT_TESTS) bench bench-sizes $(BENCH_SIZES) early ci
+  test-model test-unit $(UNIT_TESTS) bench bench-sizes $(BENCH_SIZES) early ci ci-serial
 all: place
 
 # content stamps
 # a stamp is rewritten only when the content of its inputs changes, so a touched file rebuilds nothing
-stamp = @mkdir -p $(@D); { sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new; \
-  if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+# each make call writes its own new stamp, so that calls side by side can judge the same stamp
+stamp = @mkdir -p $(@D); { sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new.$$$$; \
+  if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; else mv -f $@.new.$$$$ $@; fi
 
 # synthesis
 $(FLOW)/synth.stamp: FORCE
@@ -180,9 +181,9 @@ $(BENCH_SIZES): bench-%:
 SIGNOFF_CONFIG := signoff/weser_rx.toml
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS)
+	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out build/signoff/weser_rx_bench
 early: $(FLOW)/5_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/5_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/5_place.def --out build/signoff/weser_rx_early
 
 # sign-off: release 1.0's layout, release 1.1's ECO on it, release 1.2's grade and release 1.3's ECO on release 1.1,
 # each to GDS and views, the sign-off command and the project's own checks on its final design
@@ -201,11 +202,17 @@ signoff:
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)
 
-# every CI step, each counted as passed or failed
-CI_STEPS ?= test-model test-unit bench bench-sizes place check-floorplan loop-report equiv early eco-bench eco-unit eco-equiv-synth \
-  g130-equiv-synth g130-place g130-check-placed g130-loop-placed g130-early eco2-src eco2-unit eco2-bench eco2-equiv-synth \
-  eco2-early
+# every CI step, each counted as passed or failed: the patched copies first, then the simulations and the layout
+# steps in two lanes side by side, each lane's steps in turn, and each sign-off run with a folder of its own
+CI_FIRST ?= eco-src eco2-src
+CI_SIMULATION ?= test-model test-unit bench bench-sizes eco-bench eco-unit eco2-unit eco2-unit-wrong eco2-bench
+CI_LAYOUT ?= place check-floorplan loop-report equiv early eco-equiv-synth g130-equiv-synth g130-place g130-check-placed \
+  g130-loop-placed g130-early eco2-equiv-synth eco2-early
+CI_STEPS ?= $(CI_FIRST) $(CI_SIMULATION) $(CI_LAYOUT)
 ci:
+	@scripts/run_lanes.sh "$(CI_FIRST)" "$(CI_SIMULATION)" "$(CI_LAYOUT)"
+# the same steps one after another
+ci-serial:
 	@scripts/run_steps.sh $(CI_STEPS)
 
 clean:
@@ -323,7 +330,7 @@ eco-loop-report: $(ECO)/9_eco.odb
 eco-check-floorplan: $(ECO)/9_eco.odb
 	@$(MAKE) --no-print-directory check-floorplan CHECK_PLACED=$(ECO)/9_eco CHECK_OUT=$(ECO)
 eco-bench: $(ECO)/design.json
-	signoff run $(ECO_SIGNOFF_CONFIG) --only $(BENCH_CHECKS)
+	signoff run $(ECO_SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out build/signoff/weser_rx_eco1_bench
 
 # picture of the ECO's layout, with the cells that it added marked
 eco-picture: $(ECO)/$(TOP)_eco.png
@@ -343,8 +350,10 @@ eco-equiv-synth: $(ECO)/synth/$(TOP).v
 # that of ERASED_LAST
 # the copy holds release 1.0's vectors, so each unit's patched generator writes them again first
 ECO_RTL_CHANGED := $(shell sed -n 's|^+++ b/\(rtl/[^[:space:]]*\).*|\1|p' $(ECO_PATCHES))
-ECO_UNITS := $(sort erased_last $(patsubst tests/unit/%/files.f,%,\
-  $(if $(ECO_RTL_CHANGED),$(shell grep -lxF $(addprefix -e ,$(ECO_RTL_CHANGED)) tests/unit/*/files.f))))
+# the unit tests of release 1.3's registers read what release 1.1's copy doesn't hold, and stay out
+ECO2_OWN_UNITS := $(patsubst tests/unit/%/files.f,%,$(wildcard tests/unit/drain_window*/files.f))
+ECO_UNITS := $(filter-out $(ECO2_OWN_UNITS),$(sort erased_last $(patsubst tests/unit/%/files.f,%,\
+  $(if $(ECO_RTL_CHANGED),$(shell grep -lxF $(addprefix -e ,$(ECO_RTL_CHANGED)) tests/unit/*/files.f)))))
 .PHONY: eco-unit
 eco-unit: $(ECO)/src.done
 	@mkdir -p $(ECO)/unit; failed=0; \
@@ -404,7 +413,7 @@ g130-read-views: $(GRADE_VIEW_FILES) $(ECO_VIEW_FILES)
 g130-signoff-run: $(GRADE)/design.json $(ECO)/9_eco.odb
 	signoff run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)
 g130-early: $(GRADE)/design.json $(GRADE)/5_place.odb
-	signoff run $(GRADE_SIGNOFF_CONFIG) --early $(GRADE)/5_place.def
+	signoff run $(GRADE_SIGNOFF_CONFIG) --early $(GRADE)/5_place.def --out build/signoff/weser_rx_130_early
 g130-scan-sim: $(GRADE)/8_final.odb
 	@$(MAKE) --no-print-directory scan-sim GATE_NETLIST=$(GRADE)/8_final.v SCAN_NETLIST=$(GRADE)/5_place.v \
 	  SCAN_LOG=$(GRADE)/5_place.log SCANSIM_OUT=build/scansim_g130
@@ -500,7 +509,7 @@ eco2-bench: $(ECO2)/design.json
 # registers that the patches add
 # each unit's patched generator writes its vectors again first
 ECO2_RTL_CHANGED := $(shell sed -n 's|^+++ b/\(rtl/[^[:space:]]*\).*|\1|p' $(ECO_PATCHES) $(ECO2_PATCHES))
-ECO2_UNITS := $(sort erased_last $(patsubst tests/unit/%/files.f,%,$(wildcard tests/unit/drain_window*/files.f)) \
+ECO2_UNITS := $(sort erased_last $(ECO2_OWN_UNITS) \
   $(patsubst tests/unit/%/files.f,%,$(if $(ECO2_RTL_CHANGED),$(shell grep -lxF $(addprefix -e ,$(ECO2_RTL_CHANGED)) tests/unit/*/files.f))))
 eco2-unit: $(ECO2)/src.done
 	@mkdir -p $(ECO2)/unit; failed=0; \
@@ -516,6 +525,21 @@ eco2-unit: $(ECO2)/src.done
 	  fi; \
 	done; \
 	[ $$failed -eq 0 ]
+
+# the drain-window unit test on deliberately wrong copies of the patched registers, each of which must fail it
+.PHONY: eco2-unit-wrong
+eco2-unit-wrong: $(ECO2)/src.done
+	@python3 tests/unit/drain_window/wrong_copies.py $(ECO2_SRC) $(ECO2)/wrong > $(ECO2)/wrong.list
+	@caught=0; missed=0; for copy in $$(cat $(ECO2)/wrong.list); do \
+	  log=$(CURDIR)/$(ECO2)/wrong/$$copy.log; \
+	  ( cd $(ECO2)/wrong/$$copy && $(call unit_test,drain_window,) ) > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && tail -1 $$log | grep -q ': [1-9][0-9]* passed, 0 failed$$'; then \
+	    echo "MISSED $$copy: the test passed"; missed=$$((missed + 1)); \
+	  else \
+	    echo "caught $$copy: $$(grep -m1 -E 'Error|error|: [0-9]+ passed, [0-9]+ failed' $$log | cut -c1-150)"; \
+	    caught=$$((caught + 1)); \
+	  fi; \
+	done; echo "$$caught caught, $$missed missed"; [ $$missed -eq 0 ] && [ $$caught -gt 0 ]
 
 # the ECO's stages on the routed database of release 1.1
 # the changed cones are mapped onto release 1.1's spare set (flow/eco_settings.tcl), and only the nets whose pins
@@ -577,7 +601,7 @@ eco2-signoff-run: $(ECO2)/design.json $(ECO2)/$(TOP).gds
 	signoff run $(ECO2_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)
 # the edited database before routing, with the ECO's constraints
 eco2-early: $(ECO2)/design.json $(ECO2)/10a_edit.odb
-	signoff run $(ECO2_SIGNOFF_CONFIG) --early $(ECO2)/10a_edit.def
+	signoff run $(ECO2_SIGNOFF_CONFIG) --early $(ECO2)/10a_edit.def --out build/signoff/weser_rx_eco2_early
 eco2-scan-sim: $(ECO2)/10_eco.odb
 	@$(MAKE) --no-print-directory scan-sim GATE_NETLIST=$(ECO2)/10_eco.v SCAN_NETLIST=$(ECO2)/10_eco.v \
 	  SCAN_LOG=$(ECO2_MAP)/map.rst SCANSIM_OUT=build/scansim_eco2
