@@ -7,8 +7,8 @@ covers it. R1 to R9 come from the first review of the architecture, S1 to S5 fro
 second reading of the plan, and F1 to F9 from a review of the frozen design (its
 constraints, flow scripts, floorplan, power grid, equivalence setup, RTL clocking and run
 records) after run R03, G1 to G3 from a review of release 1.0 after run R07, which
-rebuilt it once more from a clean checkout, and H1 and H2 from a review of release 1.1 after
-run R10. Run names refer to the testbench runs listed in
+rebuilt it once more from a clean checkout, H1 and H2 from a review of release 1.1 after
+run R10, and I1 to I5 from the work on release 1.3 up to its closing run. Run names refer to the testbench runs listed in
 ``tb/README.rst`` and to the project's own scripts.
 
 .. list-table::
@@ -237,3 +237,55 @@ run R10. Run names refer to the testbench runs listed in
      - Left as they are, as R08 states. Release 1.2 adds no goal of its own; the plan's
        release 1.2 section derives its budgets and margins before the runs that use them.
      - The plan's release 1.1 and 1.2 sections; R08.
+   * - I1
+     - The first mapping of release 1.3 gave the net of ``tlast_seen`` (driven by
+       ``rebuffer3595``) a ninth load, above the kit's fanout limit of 8, and the
+       sign-off's electrical check failed it.
+     - high
+     - The mapping takes a released net only where its driver has room under the limit; a
+       full net's complement serves through the restricted synthesis, and a new pin that
+       still meets a full net takes another net of the same value. The bound on rerouted
+       nets was derived again from the new mapping (65).
+     - The sign-off's electrical check (R15, first and second try; the closing run).
+   * - I2
+     - A drain that ends in the cycle in which the next frame's last ``s_axis_tlast`` is
+       accepted loses its figure: ``DRAIN_MAX`` restarts its count at that handshake, as it
+       has since release 1.0, so a 2,001-cycle drain of that kind does not set ``STATUS``
+       bit 2, while the interface's definition of the drain says it should.
+     - medium
+     - Not changed: the bit follows ``DRAIN_MAX``, and changing ``DRAIN_MAX``'s counting
+       would take more than release 1.1's spares hold and change release 1.0's register.
+       The interface and the integration notes state the behaviour; it stays a listed miss.
+     - ``make eco2-unit``: the drain-window unit test counts the failing checks of that
+       case apart (634) and prints them as the listed miss (CI).
+   * - I3
+     - Release 1.1's err_bank unit testbench left the new inputs of ``regs`` unconnected,
+       and no unit test covered a drain that starts in the cycle in which the previous one
+       ends (both open after release 1.2).
+     - medium
+     - In release 1.3's patched copy the err_bank testbench drives ``carrier_done`` and
+       ``carrier_erased`` and models ``ERASED_LAST``; a new unit test of ``regs``
+       (``tests/unit/drain_window/``) covers the drain window, the back-to-back drain
+       and the accesses at the setting edge. Eleven deliberately wrong copies of the
+       patched registers, with the two assertions taken out, each failed it.
+     - ``make eco2-unit`` and ``make eco2-unit-wrong`` (CI). Release 1.1's own copy is
+       unchanged.
+   * - I4
+     - The nearest ``clk`` leaves of the register block already drive eight sinks, so the
+       flop ``drain_long`` takes its clock from a leaf 326 um away, whose arrival differs
+       from that of the flops that feed it.
+     - low
+     - Kept, since no closer leaf has room and a new buffer would be a new cell. The new
+       paths are reported in both modes after the ECO's route.
+     - The ECO's path reports (hold +0.23 ns, setup +1.83 ns or more on the new paths);
+       the sign-off's slack check (R15, closing run).
+   * - I5
+     - A comparator on ``DRAIN_MAX`` alone would have set the bit without new flops, but
+       takes 33 spare gates and seven or eight levels into ``irq``, whose inside budget
+       is 4.134 ns with 1.844 ns used.
+     - low
+     - Two flops follow ``drain_count > 2000`` and ``DRAIN_MAX > 2000``; 23 gates, and
+       ``irq`` gains one OR behind a flop. Two assertions hold the flops to their
+       definitions in every run.
+     - The assertions in ``regs`` (every bench and unit run); the plan's release 1.3
+       section.

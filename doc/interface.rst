@@ -128,6 +128,12 @@ of the drain's start. ``STATUS`` bit [2], drain window missed, is 1 exactly whil
   cut drain never updates it.
 * a write that clears it while a long drain still runs leaves it 0 until that drain ends;
   the drain's figure then sets it again, since ``DRAIN_MAX`` takes it.
+* ``DRAIN_MAX`` counts from the handshake of a frame's last ``s_axis_tlast``, and the next
+  such handshake restarts the count, as it has since release 1.0. A drain still running at
+  the next handshake is counted from there, and a drain whose last beat's handshake falls
+  in the same cycle as that handshake leaves a figure of 0. Neither sets the bit unless its
+  counted part passes 2,000 cycles; the second is a known miss of the count, which release
+  1.3 does not change.
 
 ``irq`` is high while this bit is set, as well as while a valid record has a class whose
 signalling bit is set (below). It rises after the setting edge with the bit, and falls

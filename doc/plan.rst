@@ -1064,6 +1064,11 @@ figure              bound    derivation
                              nets of the used spares and 2 clock leaves
 ==================  =======  ===============================================================
 
+The first mapping changed the pins of 60 nets, and the bound stood at 60 for R15's first
+try, which no run recorded. That mapping gave one released net a ninth load (design review
+I1); the mapping that mends it changes 65, and the bound was derived again from it before
+the second try and the first recorded run.
+
 The ECO's stages, each a script on the database of the one before (``make eco2``):
 
 * ``flow/eco2_edit.tcl`` rewires the spares, the changed pins and the flops' clock, reset
