@@ -32,13 +32,16 @@ r13 release 1.0 rebuilt        sign-off   57,362    +0.667   0        +0.063    
 r13 release 1.1 ECO rebuilt    sign-off   57,721    +0.661   0        +0.063    0      0        830,135
 r13 release 1.2 grade          sign-off   59,179    +0.221   0        +0.067    0      0        837,984
 r14 release 1.2                sign-off   59,179    +0.221   0        +0.067    0      0        837,984
+r15 ECO 2, first mapping       ECO, part  57,721    +0.661   0        +0.063    0      n/a      n/a
+r15 ECO 2, loads within limit  ECO, part  57,721    +0.661   0        +0.063    0      n/a      830,135
 =============================  =========  ========  =======  =======  ========  =====  =======  =========
 
 The grade's rows (r11 to r14) are timed at its period of 7.692 ns, the others at 8.695 ns.
 ``timing``: the sign-off's timing checks alone (R12). ``i``: ideal clocks and no hold repair, so not a finding. ``p``: read while the new flops'
 nets had no parasitics (R08), so not comparable. ``ECO, part``: the ECO of release 1.1 on
-release 1.0's routed database, with some of the sign-off's checks (R08); the overflow
-column then gives the ECO router's violations. ``n/a``: the run did not reach
+release 1.0's routed database, with some of the sign-off's checks (R08), or the ECO of
+release 1.3 on release 1.1's (R15); the overflow column then gives the ECO router's
+violations. ``n/a``: the run did not reach
 that stage or did not read that figure. At placement the design of R05 gives WNS +0.30 ns and TNS 0 in
 the flow's own timing with ideal clocks. ``runs/signoff.csv`` holds
 the figures of R05 (``weser_rx``), of R09's ECO (``weser_rx_eco1``) and of R13's grade
