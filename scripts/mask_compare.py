@@ -2,9 +2,10 @@
 """Compare two GDS files of one block mask by mask, for a metal-only change.
 
 The cells placed in the top cell must be the same, with the same transformations, apart from
-vias; then each layer's shapes in the top cell, with the vias' shapes flattened into it, are
+vias, and each placed cell's own layout, with everything below it, must be the same on every
+layer; then each layer's shapes in the top cell, with the vias' shapes flattened into it, are
 compared by XOR. Prints each layer that differs with its area of difference and fails if a
-layer other than those allowed differs or if a placed cell differs.
+layer other than those allowed differs, if a placed cell differs or if a cell's layout differs.
 """
 
 import argparse
@@ -73,6 +74,16 @@ def main():
         faults.append("placed cells differ, so the base layers change")
         for name, trans in sorted(before ^ after)[:10]:
             print(f"  {name} at {trans}")
+
+    # each placed cell's own layout with the cells below it, compared by KLayout's layout diff
+    names = sorted({name for name, _ in before & after})
+    changed_cells = [name for name in names
+                     if not db.LayoutDiff().compare(layouts[0].cell(name), layouts[1].cell(name))]
+    print(f"cell layouts: {len(names)} compared, {len(changed_cells)} differ")
+    for name in changed_cells[:10]:
+        print(f"  {name}")
+    if changed_cells:
+        faults.append("cell layouts differ, so the base layers change")
 
     keys = set()
     for layout in layouts:
