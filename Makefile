@@ -207,7 +207,7 @@ signoff-run:
 CI_FIRST ?= eco-src eco2-src
 CI_SIMULATION ?= test-model test-unit bench bench-sizes eco-bench eco-unit eco2-unit eco2-unit-wrong eco2-bench
 CI_LAYOUT ?= place check-floorplan loop-report equiv early eco-equiv-synth g130-equiv-synth g130-place g130-check-placed \
-  g130-loop-placed g130-early eco2-equiv-synth eco2-early
+  g130-loop-placed g130-early eco2-equiv-synth eco2-early eco2-equiv-final
 CI_STEPS ?= $(CI_FIRST) $(CI_SIMULATION) $(CI_LAYOUT)
 ci:
 	@scripts/run_lanes.sh "$(CI_FIRST)" "$(CI_SIMULATION)" "$(CI_LAYOUT)"
@@ -498,6 +498,17 @@ eco2-equiv-synth: RTL_FILES := $(ECO2_RTL_FILES)
 eco2-equiv-synth: EQUIV_STAGES := $(ECO2)/synth/stages
 eco2-equiv-synth: $(ECO2)/synth/$(TOP).v
 	@$(call equivalence,$(ECO2)/synth/$(TOP).v,$(ECO2)/equiv/synth)
+
+# the patched RTL against release 1.3's final netlist, with the hints of release 1.0's synthesis, from which most of
+# that netlist comes
+# the database is built in a call of its own, since the patched RTL given to this target would reach its prerequisites
+.PHONY: eco2-equiv-final eco2-equiv-final-run
+eco2-equiv-final: $(ECO2)/10_eco.odb $(ECO2)/src.done
+	@$(MAKE) --no-print-directory eco2-equiv-final-run
+eco2-equiv-final-run: RTL_FILES := $(ECO2_RTL_FILES)
+eco2-equiv-final-run: EQUIV_STAGES := $(FLOW)/synth/stages
+eco2-equiv-final-run:
+	@$(call equivalence,$(ECO2)/10_eco.v,$(ECO2)/equiv/final)
 
 # the patched bench, its coverage and mutants
 ECO2_SIGNOFF_CONFIG := signoff/weser_rx_eco2.toml
