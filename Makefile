@@ -19,7 +19,7 @@ CONSTRAINTS := constraints/core_period.sdc constraints/func.sdc constraints/shif
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(CONSTRAINTS)
 
 .PHONY: all synth floorplan place cts route final gds views picture final-picture check-floorplan loop-report clock-report clean FORCE \
-  test-model test-unit $(UNIT_TESTS) bench bench-sizes $(BENCH_SIZES) early ci ci-serial
+  test-model test-unit $(UNIT_TESTS) bench bench-sizes $(BENCH_SIZES) early ci ci-serial ci-sources
 all: place
 
 # content stamps
@@ -204,16 +204,18 @@ signoff-run:
 
 # every CI step, each counted as passed or failed: the patched copies first, then the simulations and the layout
 # steps in two lanes side by side, each lane's steps in turn, and each sign-off run with a folder of its own
-CI_FIRST ?= eco-src eco2-src
+CI_FIRST ?= ci-sources
 CI_SIMULATION ?= test-model test-unit bench bench-sizes eco-bench eco-unit eco2-unit eco2-unit-wrong eco2-bench
 CI_LAYOUT ?= place check-floorplan loop-report equiv early eco-equiv-synth g130-equiv-synth g130-place g130-check-placed \
   g130-loop-placed g130-early eco2-equiv-synth eco2-early eco2-equiv-final
-CI_STEPS ?= $(CI_FIRST) $(CI_SIMULATION) $(CI_LAYOUT)
+CI_STEPS ?= eco-src eco2-src $(CI_SIMULATION) $(CI_LAYOUT)
 ci:
 	@scripts/run_lanes.sh "$(CI_FIRST)" "$(CI_SIMULATION)" "$(CI_LAYOUT)"
 # the same steps one after another
 ci-serial:
 	@scripts/run_steps.sh $(CI_STEPS)
+# both patched copies, side by side
+ci-sources: eco-src eco2-src
 
 clean:
 	rm -rf $(FLOW)/synth $(FLOW)/reports $(FLOW)/*.stamp $(FLOW)/*.odb $(FLOW)/*.def $(FLOW)/*.log $(FLOW)/*.png $(FLOW)/*.v $(FLOW)/*.gds
