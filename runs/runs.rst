@@ -34,6 +34,8 @@ r13 release 1.2 grade          sign-off   59,179    +0.221   0        +0.067    
 r14 release 1.2                sign-off   59,179    +0.221   0        +0.067    0      0        837,984
 r15 ECO 2, first mapping       ECO, part  57,721    +0.661   0        +0.063    0      n/a      n/a
 r15 ECO 2, loads within limit  ECO, part  57,721    +0.661   0        +0.063    0      n/a      830,135
+r16 release 1.0 rebuilt        sign-off   57,362    +0.667   0        +0.063    0      0        824,331
+r16 release 1.3 ECO 2          sign-off   57,721    +0.661   0        +0.063    0      0        830,135
 =============================  =========  ========  =======  =======  ========  =====  =======  =========
 
 The grade's rows (r11 to r14) are timed at its period of 7.692 ns, the others at 8.695 ns.
@@ -44,7 +46,8 @@ release 1.3 on release 1.1's (R15); the overflow column then gives the ECO route
 violations. ``n/a``: the run did not reach
 that stage or did not read that figure. At placement the design of R05 gives WNS +0.30 ns and TNS 0 in
 the flow's own timing with ideal clocks. ``runs/signoff.csv`` holds
-the figures of R05 (``weser_rx``), of R09's ECO (``weser_rx_eco1``) and of R13's grade
-(``weser_rx_130``) that the sign-off command compares on later runs; the command wrote it.
+the figures of R05 (``weser_rx``), of R09's ECO (``weser_rx_eco1``), of R13's grade
+(``weser_rx_130``) and of R16's ECO of release 1.3 (``weser_rx_eco2``) that the sign-off
+command compares on later runs; the command wrote it.
 R04 checked the project's own scripts and R06 read the hand-off views of R05's layout, so
 neither adds a row.

@@ -41,3 +41,17 @@ weser_rx_eco1,setup_slack_ns,0.660979
 weser_rx_eco1,synth_cells,50520
 weser_rx_eco1,timed_endpoints,23574
 weser_rx_eco1,wire_length_um,3.15349e+06
+weser_rx_eco2,bench_slot_drain_cycles,1654
+weser_rx_eco2,cell_area_um2,830135
+weser_rx_eco2,core_area_um2,3.36656e+06
+weser_rx_eco2,die_area_um2,3.5987e+06
+weser_rx_eco2,excepted_endpoints,5886
+weser_rx_eco2,exceptions,10
+weser_rx_eco2,hold_slack_ns,0.063072
+weser_rx_eco2,max_delays_ns,8.695
+weser_rx_eco2,period_ns,8.695
+weser_rx_eco2,power_mw,10.9528
+weser_rx_eco2,setup_slack_ns,0.660535
+weser_rx_eco2,synth_cells,57719
+weser_rx_eco2,timed_endpoints,23586
+weser_rx_eco2,wire_length_um,3.15901e+06
