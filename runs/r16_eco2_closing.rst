@@ -22,24 +22,29 @@ views, and it ran release 1.0's whole sign-off and own checks::
     PASS eco-gds (6 s)
     PASS eco-read-views (20 s)
 
-Release 1.0's sign-off took 101 minutes, not R13's 56, because R15's second try, two CI
-runs and the mask comparisons shared the machine in its first hour. At that pace the four
-configurations and the release run would not have ended within the session, so the call was
-stopped at the start of release 1.1's sign-off, and the remaining steps were run by the same
-target in the same folder, ``make signoff SIGNOFF_OPTIONS=--record SIGNOFF_JOBS=14
-SIGNOFF_STEPS="..."``, release 1.3's steps first, then release 1.3's release run (R17), then
-the steps of releases 1.1 and 1.2. The clone was moved from the cache folder to the working
+Release 1.0's sign-off (``signoff 1.6d``) took 101 minutes, not R13's 56. R15's second try,
+two CI runs and the mask comparisons shared the machine in its first hour, but release 1.3's
+run later took 115 minutes with less beside it: in both, the DRC began only 48 and 56 minutes
+in, once LVS had begun, and its first deck of the kit's extra rules ran 52 to 55 minutes on one
+core. At that pace the four configurations and the release run would not have ended within
+the session, so the call was stopped at the start of release 1.1's sign-off, and the
+remaining steps were run by the same target in the same folder, ``make signoff
+SIGNOFF_OPTIONS=--record SIGNOFF_JOBS=14 SIGNOFF_STEPS="..."``: release 1.3's steps first,
+then release 1.3's release run (R17), and of releases 1.1 and 1.2 only the own checks that
+read no sign-off run (below). The clone was moved from the cache folder to the working
 folder before release 1.3's steps: the sign-off's ``lock`` check compares the project's
 copies with the locked files beside the project folder, so release 1.0's run in the cache
 folder reported ``not applicable: lock``; ``signoff run signoff/weser_rx.toml --only lock``
 in the new place passed (3 of 3 items).
 
-Stopping the first call killed its step runner but not the make call under it, which went on
-to start release 1.3's sign-off (``eco2-gds``, ``eco2-read-views`` and
-``eco2-signoff-run`` with ``-j 14 --record``). The second call's ``eco2-signoff-run`` step
-then failed at once, since the sign-off command refuses a second run in a folder in use
-(``SIGNOFF ERROR: another run is using .../signoff/weser_rx_eco2``), and its other steps ran
-beside the first call's sign-off run, which went on to its end. The verdict below is that
+Release 1.3's steps were first started in the cache folder and stopped within a minute to
+move the clone. That stop killed the step runner but not the make call under it, which went
+on to start release 1.3's sign-off (``eco2-gds``, ``eco2-read-views`` and then
+``eco2-signoff-run`` with ``-j 14 --record``) in the moved folder, where its ``lock`` check
+passed. The next call's ``eco2-signoff-run`` step then failed at once, since the sign-off
+command refuses a second run in a folder in use (``SIGNOFF ERROR: another run is using
+.../signoff/weser_rx_eco2``), and that call's other steps ran beside the sign-off run, which
+went on to its end. The verdict below is that
 run's, from its report; its output is mixed into ``build/ci/eco2-signoff-run.log`` with the
 second call's.
 

@@ -36,6 +36,7 @@ r15 ECO 2, first mapping       ECO, part  57,721    +0.661   0        +0.063    
 r15 ECO 2, loads within limit  ECO, part  57,721    +0.661   0        +0.063    0      n/a      830,135
 r16 release 1.0 rebuilt        sign-off   57,362    +0.667   0        +0.063    0      0        824,331
 r16 release 1.3 ECO 2          sign-off   57,721    +0.661   0        +0.063    0      0        830,135
+r17 release 1.3                sign-off   57,721    +0.661   0        +0.063    0      0        830,135
 =============================  =========  ========  =======  =======  ========  =====  =======  =========
 
 The grade's rows (r11 to r14) are timed at its period of 7.692 ns, the others at 8.695 ns.
