@@ -186,19 +186,30 @@ early: $(FLOW)/5_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/5_place.def --out build/signoff/weser_rx_early
 
 # sign-off: release 1.0's layout, release 1.1's ECO on it, release 1.2's grade and release 1.3's ECO on release 1.1,
-# each to GDS and views, the sign-off command and the project's own checks on its final design
-# the loop report then reads the routed database, and SIGNOFF_OPTIONS can narrow the command, as in --only slack
+# each level to GDS and views, then the sign-off command and the project's own checks on its final design
+# the levels run side by side (scripts/run_levels.sh): each level's sign-off run starts once its own layout and views
+# are built, with SIGNOFF_LEVEL_JOBS cores, and its own checks follow it; the plan derives the number of cores
+# a level is NAME|AFTER|BUILD STEPS|RUN STEP|CHECK STEPS, AFTER being the level whose layout its build reads
+# SIGNOFF_OPTIONS can narrow the command, as in --only slack
 SIGNOFF_OPTIONS ?=
 # the sign-off's cores, which change no figure, while the layout's thread count stays pinned
 SIGNOFF_JOBS ?= $(THREADS)
-SIGNOFF_STEPS ?= gds views read-views signoff-run scan-sim x-check clock-report loop-report check-floorplan \
-  eco-gds eco-read-views eco-signoff-run eco-scan-sim eco-x-check eco-clock-report eco-loop-report eco-check-floorplan \
-  g130-gds g130-read-views g130-signoff-run g130-correlation g130-scan-sim g130-x-check g130-clock-report g130-loop-report \
-  g130-check-floorplan eco2-gds eco2-read-views eco2-signoff-run eco2-masks eco2-scan-sim eco2-x-check eco2-clock-report \
-  eco2-loop-report eco2-check-floorplan
-.PHONY: signoff signoff-run
+SIGNOFF_LEVEL_JOBS ?= 3
+LEVEL_weser_rx := weser_rx||gds base-views read-views|signoff-run|scan-sim x-check clock-report base-loop-report \
+  check-floorplan
+LEVEL_weser_rx_eco1 := weser_rx_eco1|weser_rx|eco-gds eco-views eco-read-views|eco-signoff-run|eco-scan-sim eco-x-check \
+  eco-clock-report eco-loop-report eco-check-floorplan
+LEVEL_weser_rx_130 := weser_rx_130|weser_rx_eco1|g130-gds g130-views g130-read-views|g130-signoff-run|g130-correlation \
+  g130-scan-sim g130-x-check g130-clock-report g130-loop-report g130-check-floorplan
+LEVEL_weser_rx_eco2 := weser_rx_eco2|weser_rx_eco1|eco2-gds eco2-views eco2-read-views|eco2-signoff-run|eco2-masks \
+  eco2-scan-sim eco2-x-check eco2-clock-report eco2-loop-report eco2-check-floorplan
+SIGNOFF_LEVELS ?= weser_rx weser_rx_eco1 weser_rx_130 weser_rx_eco2
+.PHONY: signoff signoff-run base-views base-loop-report
 signoff:
-	@LOOP_DESIGN=$(FLOW)/8_final.odb scripts/run_steps.sh $(SIGNOFF_STEPS)
+	@scripts/run_levels.sh $(SIGNOFF_LEVEL_JOBS) $(foreach level,$(SIGNOFF_LEVELS),"$(strip $(LEVEL_$(level)))")
+base-views: $(VIEW_FILES)
+base-loop-report: $(FLOW)/8_final.odb
+	@$(MAKE) --no-print-directory loop-report LOOP_DESIGN=$(FLOW)/8_final.odb
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)
 
@@ -256,13 +267,17 @@ ECO_TREE := $(shell find rtl tb model tests -type f -not -path 'tests/cases/*' |
 ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 $(ECO)/src.stamp: FORCE
 	$(call stamp,$(ECO_PATCHES) $(ECO_TREE),)
+# the copy is patched and its bench cases written by the patched generator in a folder of its own, which then takes
+# the copy's place whole, so that the cases change with their inputs' content and no call reads a copy half made
+# $(call patched_copy,FOLDER,PATCHES)
+patched_copy = rm -rf $(1).new && mkdir -p $(1).new && cp -r rtl tb model tests design.json $(1).new/ && \
+  for patch in $(2); do patch -p1 -s -t -N -F 0 --no-backup-if-mismatch -d $(1).new < $$patch || exit 1; done && \
+  ( cd $(1).new && python3 tests/gen_cases.py --taps 2 > gen_cases.log 2>&1 ) || { tail -20 $(1).new/gen_cases.log; exit 1; }; \
+  rm -rf $(1) && mv $(1).new $(1)
 $(ECO)/src.done: $(ECO)/src.stamp
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r rtl tb model tests design.json $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -p1 -s -t -N -F 0 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
+	$(call patched_copy,$(ECO_SRC),$(ECO_PATCHES))
 	touch $@
 $(ECO)/design.json: $(ECO)/src.done scripts/eco_design.py
-	cd $(ECO_SRC) && python3 tests/gen_cases.py --taps 2 > gen_cases.log 2>&1 || { tail -20 gen_cases.log; exit 1; }
 	python3 scripts/eco_design.py design.json $(ECO_SRC) --output $@
 .PHONY: eco-src
 eco-src: $(ECO)/design.json
@@ -477,13 +492,9 @@ ECO2_RTL_FILES := $(addprefix $(ECO2_SRC)/,$(RTL_FILES))
 $(ECO2)/src.stamp: FORCE
 	$(call stamp,$(ECO_PATCHES) $(ECO2_PATCHES) $(ECO_TREE),)
 $(ECO2)/src.done: $(ECO2)/src.stamp
-	rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_SRC)
-	cp -r rtl tb model tests design.json $(ECO2_SRC)/
-	for patch in $(ECO_PATCHES) $(ECO2_PATCHES); do \
-	  patch -p1 -s -t -N -F 0 --no-backup-if-mismatch -d $(ECO2_SRC) < $$patch || exit 1; done
+	$(call patched_copy,$(ECO2_SRC),$(ECO_PATCHES) $(ECO2_PATCHES))
 	touch $@
 $(ECO2)/design.json: $(ECO2)/src.done scripts/eco_design.py
-	cd $(ECO2_SRC) && python3 tests/gen_cases.py --taps 2 > gen_cases.log 2>&1 || { tail -20 gen_cases.log; exit 1; }
 	python3 scripts/eco_design.py design.json $(ECO2_SRC) --output $@
 .PHONY: eco2-src
 eco2-src: $(ECO2)/design.json
@@ -643,3 +654,4 @@ $(ECO2)/$(TOP)_eco2.png: $(ECO2)/10_eco.odb $(ECO2_MAP)/map.tcl scripts/layout_p
 	  > $(ECO2)/picture.log 2>&1 \
 	  || { tail -20 $(ECO2)/picture.log; exit 1; }
 	@cat $(ECO2)/picture.log
+

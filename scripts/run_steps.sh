@@ -1,5 +1,13 @@
 #!/bin/bash
 # runs each make target in turn, logs it, and ends with a count of passed and failed steps
+# a stop (TERM, INT or HUP) ends the make call and everything under it before this script ends
+stop() {
+  trap - TERM INT HUP
+  python3 scripts/run_usage.py --stop $$
+  echo "stopped"
+  exit 143
+}
+trap stop TERM INT HUP
 mkdir -p build/ci
 passed=0
 failed=0
@@ -7,7 +15,9 @@ failures=()
 for step in "$@"; do
   log=build/ci/$step.log
   start=$(date +%s)
-  if make --no-print-directory -j4 "$step" > "$log" 2>&1; then
+  # the call runs in the background, so that a stop is taken at once
+  make --no-print-directory -j4 "$step" > "$log" 2>&1 &
+  if wait $!; then
     result=PASS
     passed=$((passed + 1))
   else
