@@ -91,6 +91,16 @@ start=$(date +%s)
 names=()
 for spec in "$@"; do
   names+=("${spec%%|*}")
+done
+# a level waits only for a level of this call
+for spec in "$@"; do
+  IFS='|' read -r name after rest <<< "$spec"
+  if [ -n "$after" ] && ! printf '%s\n' "${names[@]}" | grep -qxF "$after"; then
+    echo "FAIL $name: it follows $after, which is no level of this call"
+    exit 1
+  fi
+done
+for spec in "$@"; do
   level "$spec" &
 done
 wait
