@@ -655,3 +655,65 @@ $(ECO2)/$(TOP)_eco2.png: $(ECO2)/10_eco.odb $(ECO2_MAP)/map.tcl scripts/layout_p
 	  || { tail -20 $(ECO2)/picture.log; exit 1; }
 	@cat $(ECO2)/picture.log
 
+# release 1.4, the compact derivative of release 1.3
+# release 1.3's function (the patched RTL of build/eco2, whose synthesized netlist it takes) laid out again at
+# 115 MHz in an outline sized at 70% starting utilization within the chip's reservation, with release 1.3's pins
+# mapped onto its edges and release 1.1's spare set designed in; its settings are flow/compact.tcl
+COMPACT := build/compact
+COMPACT_SETTINGS := flow/compact.tcl flow/eco_settings.tcl flow/units.tcl
+COMPACT_PINS := $(ECO)/9_eco.def
+COMPACT_VARIABLES := GRADE_SETTINGS=flow/compact.tcl PINS_DEF=$(COMPACT_PINS)
+COMPACT_SIGNOFF_CONFIG := signoff/weser_rx_compact.toml
+$(COMPACT)/synth/$(TOP).v: $(ECO2)/synth/$(TOP).v
+	@mkdir -p $(@D)
+	cp $< $@
+$(COMPACT)/1_setup.stamp: $(COMPACT_PINS)
+$(eval $(call layout_rules,$(COMPACT),$(COMPACT_SETTINGS) $(COMPACT_PINS),$(COMPACT_VARIABLES)))
+.PHONY: compact-floorplan compact-place compact-cts compact-route compact-final compact-gds
+compact-floorplan: $(COMPACT)/4_pdn.odb
+compact-place: $(COMPACT)/5_place.odb
+compact-cts: $(COMPACT)/6_cts.odb
+compact-route: $(COMPACT)/7_route.odb
+compact-final: $(COMPACT)/8_final.odb
+compact-gds: $(COMPACT)/$(TOP).gds
+
+# release 1.4's views, its own checks and its sign-off
+COMPACT_VIEWS := $(COMPACT)/views
+$(eval $(call view_rules,$(COMPACT_VIEWS),$(COMPACT)/8_final.odb,$(COMPACT)/$(TOP).gds,$(COMPACT_VARIABLES)))
+COMPACT_VIEW_FILES := $(call view_files,$(COMPACT_VIEWS))
+views: $(COMPACT_VIEW_FILES)
+COMPACT_CHECK := CHECK_OUT=$(COMPACT) CHECK_VARIABLES="$(COMPACT_VARIABLES)"
+.PHONY: compact-views compact-read-views compact-signoff-run compact-early compact-scan-sim compact-x-check \
+  compact-clock-report compact-loop-report compact-loop-placed compact-check-floorplan compact-check-placed compact-picture
+compact-views: $(COMPACT_VIEW_FILES)
+# the abstract against release 1.3's: every pin on the same edge and in the same order, clk by the southwest corner
+compact-read-views: $(COMPACT_VIEW_FILES) $(ECO2_VIEW_FILES)
+	python3 scripts/read_views.py $(COMPACT_VIEWS) --config $(COMPACT_SIGNOFF_CONFIG) --die-def $(COMPACT)/8_final.def \
+	  --same-order $(ECO2_VIEWS)/$(TOP).lef
+compact-signoff-run: $(ECO2)/design.json $(COMPACT)/$(TOP).gds
+	signoff run $(COMPACT_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)
+compact-early: $(ECO2)/design.json $(COMPACT)/5_place.odb
+	signoff run $(COMPACT_SIGNOFF_CONFIG) --early $(COMPACT)/5_place.def --out build/signoff/weser_rx_compact_early
+compact-scan-sim: $(COMPACT)/8_final.odb
+	@$(MAKE) --no-print-directory scan-sim GATE_NETLIST=$(COMPACT)/8_final.v SCAN_NETLIST=$(COMPACT)/5_place.v \
+	  SCAN_LOG=$(COMPACT)/5_place.log SCANSIM_OUT=build/scansim_compact
+compact-x-check: $(COMPACT)/8_final.odb
+	@$(MAKE) --no-print-directory x-check GATE_NETLIST=$(COMPACT)/8_final.v SCANSIM_OUT=build/scansim_compact X_CHECK_ID=57520003
+compact-clock-report: $(COMPACT)/8_final.odb
+	@$(MAKE) --no-print-directory clock-report CLOCK_DESIGN=$(COMPACT)/8_final.odb $(COMPACT_CHECK)
+compact-loop-report: $(COMPACT)/8_final.odb
+	@$(MAKE) --no-print-directory loop-report LOOP_DESIGN=$(COMPACT)/8_final.odb SIGNOFF_CONFIG=$(COMPACT_SIGNOFF_CONFIG) $(COMPACT_CHECK)
+compact-loop-placed: $(COMPACT)/5_place.odb
+	@$(MAKE) --no-print-directory loop-report LOOP_DESIGN=$(COMPACT)/5_place.odb SIGNOFF_CONFIG=$(COMPACT_SIGNOFF_CONFIG) $(COMPACT_CHECK)
+compact-check-floorplan: $(COMPACT)/8_final.odb
+	@$(MAKE) --no-print-directory check-floorplan CHECK_PLACED=$(COMPACT)/8_final CHECK_FLOORPLAN=$(COMPACT)/3_scan $(COMPACT_CHECK)
+compact-check-placed: $(COMPACT)/5_place.odb
+	@$(MAKE) --no-print-directory check-floorplan CHECK_PLACED=$(COMPACT)/5_place CHECK_FLOORPLAN=$(COMPACT)/3_scan $(COMPACT_CHECK)
+# the routed layout with the units coloured and the spare cells marked
+compact-picture: $(COMPACT)/$(TOP)_compact.png
+$(COMPACT)/$(TOP)_compact.png: $(COMPACT)/8_final.odb scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py $(COMPACT)/8_final.def $@ 800 $(COMPACT)/5_place.spares "spare cells" \
+	  > $(COMPACT)/picture.log 2>&1 || { tail -20 $(COMPACT)/picture.log; exit 1; }
+	@cat $(COMPACT)/picture.log
+LEVEL_weser_rx_compact := weser_rx_compact|weser_rx_eco2|compact-gds compact-views compact-read-views|compact-signoff-run|\
+  compact-scan-sim compact-x-check compact-clock-report compact-loop-report compact-check-floorplan

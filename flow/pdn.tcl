@@ -13,6 +13,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # the block's supply pins are the TopMetal1 straps, which the chip's grid joins from TopMetal2
 # the rails go straight up to TopMetal1, since a Metal5 layer would run along them and save no via stack
 lassign $top_strap width pitch offset spacing
+if {[info exists top_strap_slices]} {
+  # the core cut into this many equal slices, each with one VSS-VDD pair at its centre
+  set core [[ord::get_db_block] getCoreArea]
+  set core_width [expr {double([$core xMax] - [$core xMin]) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+  set pitch [expr {floor(100 * $core_width / $top_strap_slices) / 100}]
+  set offset [expr {round(100 * ($pitch / 2 - ($width + $spacing) / 2)) / 100.0}]
+  puts [format "pdn: top straps every %.2f um, VSS at %.2f um, in %d slices of the %.2f um core" $pitch $offset $top_strap_slices $core_width]
+}
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $width -pitch $pitch -offset $offset -spacing $spacing

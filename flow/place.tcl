@@ -12,6 +12,24 @@ foreach inst [$block getInsts] {
   }
 }
 puts "place: $members loop and ring cells held in the engine region"
+if {[info exists engine_unit] && [info exists engine_fill]} {
+  # the engine's other cells, by connectivity (flow/units.tcl), but the capture flops of the macros, which are set at
+  # their pins below
+  source [file join [file dirname [info script]] units.tcl]
+  set unit_of [cell_units $block $unit_patterns $unit_widest_net]
+  set region [$block findRegion engine_rest]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getRegion] ne "NULL" || ![dict exists $unit_of [$inst getName]] ||
+        [dict get $unit_of [$inst getName]] ne $engine_unit} continue
+    set d [$inst findITerm D]
+    if {$d ne "NULL" && [$d getNet] ne "NULL" && [llength [lmap iterm [[$d getNet] getITerms] {
+        expr {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock] ? 1 : [continue]} }]]} continue
+    $region addInst $inst
+    incr members
+  }
+  puts "place: $members other cells of the engine held in its column"
+}
 
 # capture flops at the macro pins
 # a flop that takes a macro output straight is set by its pin before global placement, D pin in line with it, in the
@@ -89,6 +107,98 @@ foreach flop $capture_flops {
 proc centre {object} {
   set box [$object getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+# spare cells, where the settings ask for them at placement
+# two groups over each unit's core-clock registers, one over each half, as release 1.1's set: gates with every input
+# tied low, and flops on the core clock's net, so that the tree reaches them, with the reset of the nearest register
+# of their group, scan_en, and D tied low; the stitching below puts them on the chains
+set spares {}
+if {[info exists place_spares] && $place_spares} {
+  set db [ord::get_db]
+  set clock_net [[$block findBTerm clk] getNet]
+  set enable_net [[$block findBTerm $scan_enable] getNet]
+  set core_flops [dict create]
+  foreach cell [all_registers -clock clk -cells] {
+    dict set core_flops [[sta::sta_to_db_inst $cell] getName] 1
+  }
+  set spare_count 0
+  foreach {unit pattern} $spare_units {
+    set places {}
+    foreach inst [$block getInsts] {
+      if {[regexp $pattern [$inst getName]] && [[$inst getMaster] getName] in $scan_masters &&
+          [dict exists $core_flops [$inst getName]] && [[$inst findITerm RESET_B] getNet] ne "NULL"} {
+        lappend places [concat [centre $inst] [list $inst]]
+      }
+    }
+    if {![llength $places]} {
+      error "place: no core-clock register with a reset in unit $unit"
+    }
+    set places [lsort -real -index 0 $places]
+    for {set group 0} {$group < $spare_groups_per_unit} {incr group} {
+      set part [lrange $places [expr {$group * [llength $places] / $spare_groups_per_unit}] \
+        [expr {($group + 1) * [llength $places] / $spare_groups_per_unit - 1}]]
+      set x 0.0
+      set y 0.0
+      foreach place $part {
+        set x [expr {$x + [lindex $place 0]}]
+        set y [expr {$y + [lindex $place 1]}]
+      }
+      set x [expr {$x / [llength $part]}]
+      set y [expr {$y / [llength $part]}]
+      set nearest ""
+      set distance Inf
+      foreach place $part {
+        set d [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+        if {$d < $distance} {
+          set distance $d
+          set nearest [lindex $place 2]
+        }
+      }
+      set reset_net [[$nearest findITerm RESET_B] getNet]
+      set location [list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+
+      set prefix spare_${unit}_$group
+      set tie_loads $fanout_limit
+      set index 0
+      foreach {master_name count} $spare_mix {
+        set master [$db findMaster $master_name]
+        for {set copy 0} {$copy < $count} {incr copy} {
+          set inst [odb::dbInst_create $block $master ${prefix}_$index]
+          incr index
+          $inst setLocation {*}$location
+          $inst setPlacementStatus PLACED
+          lappend spares [$inst getName]
+          foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] || [$iterm getSigType] in {POWER GROUND}} continue
+            switch [[$iterm getMTerm] getName] {
+              CLK { $iterm connect $clock_net; continue }
+              RESET_B { $iterm connect $reset_net; continue }
+              SCE { $iterm connect $enable_net; continue }
+              SCD { continue }
+            }
+            if {$tie_loads >= $fanout_limit} {
+              set tie [odb::dbInst_create $block [$db findMaster $spare_tie] ${prefix}_tie$index]
+              $tie setLocation {*}$location
+              $tie setPlacementStatus PLACED
+              lappend spares [$tie getName]
+              set tie_net [odb::dbNet_create $block ${prefix}_tie${index}_net]
+              [$tie findITerm $spare_tie_pin] connect $tie_net
+              set tie_loads 0
+            }
+            $iterm connect $tie_net
+            incr tie_loads
+          }
+          incr spare_count
+        }
+      }
+      puts [format "place: spare group %s at (%.0f, %.0f), reset from %s" $prefix $x $y [$reset_net getName]]
+    }
+  }
+  puts "place: [llength $spares] spare cells and ties, $spare_count spare cells in [expr {[llength $spare_units] / 2 * $spare_groups_per_unit}] groups"
+  set file [open $out/5_place.spares w]
+  puts $file [join $spares \n]
+  close $file
 }
 
 proc ring_order {entries outward} {

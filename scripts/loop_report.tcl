@@ -109,8 +109,40 @@ puts "clocks       $clocks"
 puts "parasitics   $parasitics"
 puts ""
 
-puts [format "%-14s %6s %12s %16s  %s" set cells "slack (ns)" "span (um)" "worst path"]
+# limits, where the settings hold the spans as checks: the slack, the span of each set's registers and of its worst
+# path's cells, and the distance from each slot buffer's capture flops to the loop and ring registers
+set limits [info exists loop_span_limit]
+set failed 0
+proc span_of {insts} {
+  set x0 Inf
+  set y0 Inf
+  set x1 -Inf
+  set y1 -Inf
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  list [expr {double($x1 - $x0) / $::dbu}] [expr {double($y1 - $y0) / $::dbu}]
+}
+proc path_insts {path} {
+  set insts {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port]} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {$inst ni $insts} {
+      lappend insts $inst
+    }
+  }
+  return $insts
+}
+
+puts [format "%-14s %6s %12s %16s %16s  %s" set cells "slack (ns)" "span (um)" "path span (um)" "worst path"]
 set missing 0
+set ring_insts {}
 foreach {name pattern} [list "decision loop" $loop_cells "lms ring" $ring_cells] {
   set insts {}
   foreach inst [$block getInsts] {
@@ -131,21 +163,70 @@ foreach {name pattern} [list "decision loop" $loop_cells "lms ring" $ring_cells]
     continue
   }
   set worst [lindex $paths 0]
-
-  set x0 Inf
-  set y0 Inf
-  set x1 -Inf
-  set y1 -Inf
-  foreach inst $insts {
-    set box [$inst getBBox]
-    set x0 [expr {min($x0, [$box xMin])}]
-    set y0 [expr {min($y0, [$box yMin])}]
-    set x1 [expr {max($x1, [$box xMax])}]
-    set y1 [expr {max($y1, [$box yMax])}]
-  }
-  puts [format "%-14s %6d %12.3f %7.0f x %-6.0f  %s to %s" $name [llength $insts] [get_property $worst slack] \
-    [expr {double($x1 - $x0) / $dbu}] [expr {double($y1 - $y0) / $dbu}] \
+  lassign [span_of $insts] width height
+  lassign [span_of [path_insts $worst]] path_width path_height
+  set slack [get_property $worst slack]
+  puts [format "%-14s %6d %12.3f %7.0f x %-6.0f %7.0f x %-6.0f  %s to %s" $name [llength $insts] $slack \
+    $width $height $path_width $path_height \
     [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+  if {$limits} {
+    set span [expr {max($width, $height, $path_width, $path_height)}]
+    if {$slack < 0 || $span > $loop_span_limit} {
+      puts [format "FAIL: %s: slack %.3f ns, widest span %.0f um (%.0f um allowed)" $name $slack $span $loop_span_limit]
+      incr failed
+    }
+  }
+  set ring_insts $insts
+}
+
+# each slot buffer's capture flops, from their centre to that of the loop and ring registers
+if {$limits && [llength $ring_insts]} {
+  set ring_x 0.0
+  set ring_y 0.0
+  foreach inst $ring_insts {
+    set box [$inst getBBox]
+    set ring_x [expr {$ring_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu / [llength $ring_insts]}]
+    set ring_y [expr {$ring_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu / [llength $ring_insts]}]
+  }
+  puts ""
+  puts [format "%-46s %6s %16s" "capture flops to the loop and ring registers" flops "distance (um)"]
+  set buffers 0
+  foreach macro [$block getInsts] {
+    if {[[$macro getMaster] getName] ne "RM_IHPSG13_1P_512x64_c2_bm_bist"} continue
+    set x 0.0
+    set y 0.0
+    set flops {}
+    foreach iterm [$macro getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {[[$load getMTerm] getName] eq "D" && [$load getInst] ni $flops} {
+          lappend flops [$load getInst]
+        }
+      }
+    }
+    if {![llength $flops]} {
+      puts "FAIL: [$macro getName] has no capture flop"
+      incr failed
+      continue
+    }
+    foreach flop $flops {
+      set box [$flop getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu / [llength $flops]}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu / [llength $flops]}]
+    }
+    set distance [expr {abs($x - $ring_x) + abs($y - $ring_y)}]
+    puts [format "%-46s %6d %16.0f" [$macro getName] [llength $flops] $distance]
+    if {$distance > $capture_span_limit} {
+      puts [format "FAIL: the capture flops of %s stand %.0f um from the loop and ring registers (%.0f um allowed)" \
+        [$macro getName] $distance $capture_span_limit]
+      incr failed
+    }
+    incr buffers
+  }
+  if {$buffers != 6} {
+    puts "FAIL: $buffers slot buffers found, six expected"
+    incr failed
+  }
 }
 
 # port and memory paths of the core clock, for the run records
@@ -175,4 +256,7 @@ foreach {name from to} [list \
   puts [format "%-20s %12.3f  %s to %s" $name [get_property $worst slack] \
     [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
 }
-exit [expr {$missing > 0}]
+if {$limits} {
+  puts [expr {$failed ? "loop report: $failed limits missed" : "loop report: every limit held"}]
+}
+exit [expr {$missing > 0 || $failed > 0}]

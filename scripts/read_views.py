@@ -51,9 +51,16 @@ def expand(pattern, names):
 
 
 # expectations
-def read_expectations(root, config_path):
-    with open(os.path.join(root, "flow", "settings.tcl")) as file:
-        width, height = map(float, re.search(r"set die_frozen \{(\S+) (\S+)\}", file.read()).groups())
+def read_expectations(root, config_path, die_def=None):
+    if die_def:
+        # an outline derived in the layout: the die of its final DEF
+        with open(die_def) as file:
+            text = file.read()
+        scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        width, height = (float(value) / scale for value in re.search(r"DIEAREA \( 0 0 \) \( (\d+) (\d+) \)", text).groups())
+    else:
+        with open(os.path.join(root, "flow", "settings.tcl")) as file:
+            width, height = map(float, re.search(r"set die_frozen \{(\S+) (\S+)\}", file.read()).groups())
     entries = {"clock": [], "port": []}
     unread = []
     with open(os.path.join(root, config_path), "rb") as file:
@@ -643,6 +650,53 @@ def check_same_pins(path, reference):
     print("    other lines that differ, by keyword: " + (", ".join(f"{word} {count}" for word, count in sorted(kinds.items())) or "none"))
 
 
+def edge_order(macro):
+    """Each edge's signal pins from the southwest corner on, and the pins on no edge."""
+    width, height = macro.get("size", (0.0, 0.0))
+    edges = {"west": [], "east": [], "south": [], "north": []}
+    stray = []
+    for name, pin in macro["pins"].items():
+        if pin.get("use", "SIGNAL") != "SIGNAL" or len(pin["rects"]) != 1:
+            stray += [] if pin.get("use", "SIGNAL") != "SIGNAL" else [name]
+            continue
+        x0, y0, x1, y1 = pin["rects"][0][1]
+        if x0 == 0.0:
+            edges["west"].append(((y0 + y1) / 2, name))
+        elif x1 == width:
+            edges["east"].append(((y0 + y1) / 2, name))
+        elif y0 == 0.0:
+            edges["south"].append(((x0 + x1) / 2, name))
+        elif y1 == height:
+            edges["north"].append(((x0 + x1) / 2, name))
+        else:
+            stray.append(name)
+    return {edge: [name for _, name in sorted(pins)] for edge, pins in edges.items()}, stray
+
+
+def check_same_order(path, reference):
+    """Every pin on the same edge as in an earlier release's abstract, and each edge's pins in the same order."""
+    print(f"\n== abstract's pin edges and order against {reference}")
+    try:
+        macro = read_lef(path)
+        earlier = read_lef(reference)
+    except OSError as error:
+        verdict(False, f"abstracts read ({error})")
+        return
+    order, stray = edge_order(macro)
+    earlier_order, earlier_stray = edge_order(earlier)
+    verdict(not stray and not earlier_stray, "every signal pin on an edge in both abstracts"
+            + (f", not {(stray + earlier_stray)[:6]}" if stray or earlier_stray else ""))
+    for edge in order:
+        if not order[edge] and not earlier_order[edge]:
+            continue
+        moved = sorted(set(order[edge]) ^ set(earlier_order[edge]))
+        first = next((index for index, (a, b) in enumerate(zip(order[edge], earlier_order[edge])) if a != b), None)
+        verdict(not moved and first is None,
+                f"{edge}: {len(order[edge])} pins against {len(earlier_order[edge])}, the same pins in the same order"
+                + (f"; on one edge only: {moved[:6]}" if moved else "")
+                + (f"; first out of order at {first}: {order[edge][first]} for {earlier_order[edge][first]}" if first is not None else ""))
+
+
 def main():
     parser = argparse.ArgumentParser(description=f"Read the hand-off views of {TOP} as the chip does.")
     parser.add_argument("views", nargs="?", default="build/flow/views")
@@ -650,9 +704,11 @@ def main():
     parser.add_argument("--config", default="signoff/weser_rx.toml", help="sign-off configuration whose limits the views meet")
     parser.add_argument("--same-lef", help="abstract of an earlier release that this one must equal, line for line")
     parser.add_argument("--same-pins", help="abstract of an earlier release whose size, pins and obstructions this one keeps")
+    parser.add_argument("--same-order", help="abstract of an earlier release whose pins this one keeps on the same edges, in the same order")
+    parser.add_argument("--die-def", help="final DEF whose die the views must have, for an outline not frozen in the settings")
     arguments = parser.parse_args()
     views = arguments.views
-    expected = read_expectations(arguments.root, arguments.config)
+    expected = read_expectations(arguments.root, arguments.config, arguments.die_def)
 
     macro = check_lef(os.path.join(views, f"{TOP}.lef"), expected)
     sdcs = {mode: check_sdc(os.path.join(views, f"{TOP}_{mode}.sdc"), mode, expected, macro) for mode in MODES}
@@ -686,6 +742,8 @@ def main():
         check_same_lef(os.path.join(views, f"{TOP}.lef"), arguments.same_lef)
     if arguments.same_pins:
         check_same_pins(os.path.join(views, f"{TOP}.lef"), arguments.same_pins)
+    if arguments.same_order:
+        check_same_order(os.path.join(views, f"{TOP}.lef"), arguments.same_order)
 
     print(f"\nviews: {passed} passed, {failed} failed")
     return 1 if failed else 0
