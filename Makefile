@@ -185,7 +185,7 @@ bench:
 early: $(FLOW)/5_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/5_place.def --out build/signoff/weser_rx_early
 
-# sign-off: release 1.0's layout, release 1.1's ECO on it, release 1.2's grade and release 1.3's ECO on release 1.1,
+# sign-off: release 1.0's layout, release 1.1's ECO on it, release 1.2's grade, release 1.3's ECO on release 1.1 and release 1.4,
 # each level to GDS and views, then the sign-off command and the project's own checks on its final design
 # the levels run side by side (scripts/run_levels.sh): each level's sign-off run starts once its own layout and views
 # are built, with SIGNOFF_LEVEL_JOBS cores, and its own checks follow it; the plan derives the number of cores
@@ -194,6 +194,7 @@ early: $(FLOW)/5_place.odb
 SIGNOFF_OPTIONS ?=
 # the sign-off's cores, which change no figure, while the layout's thread count stays pinned
 SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_LEVEL_RUNS ?= 5
 SIGNOFF_LEVEL_JOBS ?= 3
 LEVEL_weser_rx := weser_rx||gds base-views read-views|signoff-run|scan-sim x-check clock-report base-loop-report \
   check-floorplan
@@ -203,10 +204,10 @@ LEVEL_weser_rx_130 := weser_rx_130|weser_rx_eco1|g130-gds g130-views g130-read-v
   g130-scan-sim g130-x-check g130-clock-report g130-loop-report g130-check-floorplan
 LEVEL_weser_rx_eco2 := weser_rx_eco2|weser_rx_eco1|eco2-gds eco2-views eco2-read-views|eco2-signoff-run|eco2-masks \
   eco2-scan-sim eco2-x-check eco2-clock-report eco2-loop-report eco2-check-floorplan
-SIGNOFF_LEVELS ?= weser_rx weser_rx_eco1 weser_rx_130 weser_rx_eco2
+SIGNOFF_LEVELS ?= weser_rx weser_rx_eco1 weser_rx_130 weser_rx_eco2 weser_rx_compact
 .PHONY: signoff signoff-run base-views base-loop-report
 signoff:
-	@scripts/run_levels.sh $(SIGNOFF_LEVEL_JOBS) $(foreach level,$(SIGNOFF_LEVELS),"$(strip $(LEVEL_$(level)))")
+	@scripts/run_levels.sh $(SIGNOFF_LEVEL_RUNS) $(SIGNOFF_LEVEL_JOBS) $(foreach level,$(SIGNOFF_LEVELS),"$(strip $(LEVEL_$(level)))")
 base-views: $(VIEW_FILES)
 base-loop-report: $(FLOW)/8_final.odb
 	@$(MAKE) --no-print-directory loop-report LOOP_DESIGN=$(FLOW)/8_final.odb
@@ -717,3 +718,30 @@ $(COMPACT)/$(TOP)_compact.png: $(COMPACT)/8_final.odb scripts/layout_picture.py
 	@cat $(COMPACT)/picture.log
 LEVEL_weser_rx_compact := weser_rx_compact|weser_rx_eco2|compact-gds compact-views compact-read-views|compact-signoff-run|\
   compact-scan-sim compact-x-check compact-clock-report compact-loop-report compact-check-floorplan
+
+# what the spare cells cost: the same layout without them (PLACE_SPARES=0) in a folder of its own, its cells and flow
+# slack beside release 1.4's, and the sign-off's power of its workload, whose clock power the record compares with
+# that of release 1.4's sign-off run
+COMPACT_BARE := build/compact_nospares
+$(COMPACT_BARE)/synth/$(TOP).v: $(ECO2)/synth/$(TOP).v
+	@mkdir -p $(@D)
+	cp $< $@
+$(COMPACT_BARE)/1_setup.stamp: $(COMPACT_PINS)
+$(eval $(call layout_rules,$(COMPACT_BARE),$(COMPACT_SETTINGS) $(COMPACT_PINS),$(COMPACT_VARIABLES) PLACE_SPARES=0))
+.PHONY: compact-spare-cost
+compact-spare-cost: $(COMPACT_BARE)/$(TOP).gds $(COMPACT)/8_final.odb $(ECO2)/design.json
+	@for folder in $(COMPACT) $(COMPACT_BARE); do \
+	  echo "$$folder: $$(grep -c '^ *- ' $$folder/8_final.def) components; $$(grep -h '^worst slack\|^Design area' $$folder/7_route.log | tr '\n' ';')"; \
+	done
+	signoff run $(COMPACT_SIGNOFF_CONFIG) -D folder=compact_nospares --only power --out build/signoff/compact_nospares_power \
+	  -j $(SIGNOFF_JOBS) | tail -3
+	@python3 -c 'import json; f = json.load(open("build/signoff/compact_nospares_power/report.json"))["figures"]; \
+	  print("without spares: power %.3f mW, clock %.3f mW" % (f["power_mw"], f["clock_power_mw"]))'
+
+# the congestion map of release 1.4's first global route, over its placed cells
+.PHONY: compact-congestion-map
+compact-congestion-map: $(COMPACT)/$(TOP)_congestion.png
+$(COMPACT)/$(TOP)_congestion.png: $(COMPACT)/7_route.odb scripts/layout_picture.py
+	PICTURE_CONGESTION=$(COMPACT)/reports/congestion.rpt $(PYTHON_EXE) scripts/layout_picture.py $(COMPACT)/5_place.def $@ 800 \
+	  > $(COMPACT)/congestion_map.log 2>&1 || { tail -20 $(COMPACT)/congestion_map.log; exit 1; }
+	@cat $(COMPACT)/congestion_map.log

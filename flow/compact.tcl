@@ -39,7 +39,8 @@ set place_density 0.72
 # tied low, flops on the core clock's tree and on the scan chains with the core reset of a nearby flop and scan_en,
 # and only D tied low
 source [file join [file dirname [info script]] eco_settings.tcl]
-set place_spares 1
+# PLACE_SPARES=0 builds the same layout without them, to measure what they cost (make compact-spare-cost)
+set place_spares [expr {[info exists ::env(PLACE_SPARES)] ? $::env(PLACE_SPARES) : 1}]
 
 # loop report
 # the slack and spans held as checks, no wider than release 1.0's at placement, whose paths closed: the widest span

@@ -143,7 +143,7 @@ unit_layers = {unit: layout.layer(index + 1, 0) for index, (unit, _, _, _) in en
 other_layer, macro_layer, die_layer, region_layer, halo_layer, text_layer = [
     layout.layer(number, 0) for number in (20, 50, 60, 70, 89, 90)]
 added_layer, spare_layer = layout.layer(30, 0), layout.layer(31, 0)
-legend_layers = [layout.layer(100 + index, 0) for index in range(len(units) + 3)]
+legend_layers = [layout.layer(100 + index, 0) for index in range(len(units) + 6)]
 
 
 def box(x0, y0, x1, y1):
@@ -197,6 +197,30 @@ if added_file:
         layer = spare_layer if name.startswith("spare_") and not added_label else added_layer
         top.shapes(layer).insert(db.Box(*[round(value / layout.dbu) for value in cells[name][1]]).enlarged(mark, mark))
 
+# global routing's congestion, where PICTURE_CONGESTION names the router's report: each gcell edge used above the
+# adjusted capacity, drawn larger on every side, in three shades by the tracks over it
+congestion_file = os.environ.get("PICTURE_CONGESTION")
+congestion_shades = [(1, "#ffd92f", "over by 1 to 4"), (5, "#fc8d3c", "over by 5 to 9"),
+                     (10, "#bd0026", "over by 10 or more")]
+congestion_layers = [layout.layer(40 + index, 0) for index in range(len(congestion_shades))]
+if congestion_file:
+    places = 0
+    with open(congestion_file) as report:
+        excess = None
+        for line in report:
+            found = re.search(r"congestion:(\d+)", line)
+            if found:
+                excess = int(found.group(1))
+            found = re.search(r"bbox = \(\s*(\S+),\s*(\S+)\)\s*-\s*\(\s*(\S+),\s*(\S+)\)", line)
+            if found and excess is not None:
+                shade = max(index for index, (least, _, _) in enumerate(congestion_shades) if excess >= least)
+                mark = round(4.0 / layout.dbu)
+                top.shapes(congestion_layers[shade]).insert(
+                    db.Box(*[round(float(value) / layout.dbu) for value in found.groups()]).enlarged(mark, mark))
+                places += 1
+                excess = None
+    print(f"picture: {places} congested gcell edges from {congestion_file}")
+
 # die and engine region
 top.shapes(die_layer).insert(box(*die))
 for region in regions.values():
@@ -209,6 +233,8 @@ if added_label:
     entries += [(added_label, added_colour)]
 elif added_file:
     entries += [("added in release 1.1", added_colour), ("spare cells", spare_colour)]
+if congestion_file:
+    entries += [(name, colour) for _, colour, name in congestion_shades]
 columns = 4 if len(entries) > 8 else (len(entries) + 1) // 2
 column_width = (die[2] - die[0]) / columns
 for index, (name, colour) in enumerate(entries):
@@ -244,6 +270,8 @@ for unit, _, _, colour in units:
 show(other_layer, other_colour)
 show(added_layer, added_colour)
 show(spare_layer, spare_colour)
+for index, (_, colour, _) in enumerate(congestion_shades):
+    show(congestion_layers[index], colour)
 show(macro_layer, "#eeeeee", "#555555", line_width=1)
 show(die_layer, None, "#222222", line_width=1)
 show(region_layer, None, "#000000", line_width=2)

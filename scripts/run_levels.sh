@@ -1,15 +1,16 @@
 #!/bin/bash
 # the sign-off of several levels side by side
-# usage: run_levels.sh JOBS LEVEL...
+# usage: run_levels.sh RUNS JOBS LEVEL...
 # each LEVEL is one argument NAME|AFTER|BUILD STEPS|RUN STEP|CHECK STEPS, with make targets separated by spaces
 # a level's build steps (its layout, views and their reading) wait until the level named AFTER has built its own,
-# whose results they read, and then run in turn; its sign-off run starts as soon as they have passed, with JOBS
-# cores, measured by run_usage.py; its own checks follow the run
+# whose results they read, and then run in turn; its sign-off run starts as soon as they have passed and fewer than
+# RUNS runs are going, with JOBS cores, measured by run_usage.py; its own checks follow the run
 # every step is counted as passed or failed, and a step that cannot start because an earlier one failed counts as
 # failed; a stop (TERM, INT or HUP) ends every make call and sign-off run under this script
 OUT=build/levels
-jobs=$1
-shift
+runs=$1
+jobs=$2
+shift 2
 stop() {
   trap - TERM INT HUP
   python3 scripts/run_usage.py --stop $$
@@ -18,7 +19,22 @@ stop() {
 }
 trap stop TERM INT HUP
 mkdir -p $OUT
-rm -f $OUT/*.built $OUT/*.failed $OUT/*.count
+rm -rf $OUT/*.built $OUT/*.failed $OUT/*.count $OUT/slot.*
+
+# a slot for a sign-off run: the first of RUNS folders that this level makes, since mkdir is atomic
+take_slot() {
+  local slot
+  while true; do
+    for slot in $(seq 1 $runs); do
+      if mkdir $OUT/slot.$slot 2> /dev/null; then
+        echo $slot
+        return
+      fi
+    done
+    sleep 10 &
+    wait $!
+  done
+}
 
 # one step: make TARGET [VARIABLES], logged to $OUT/TARGET.log, with its result printed under the level's name
 step() {
@@ -58,6 +74,7 @@ level() {
   done
   if [ $ready -eq 1 ]; then
     touch $OUT/$name.built
+    slot=$(take_slot)
     start=$(date +%s)
     python3 scripts/run_usage.py --output $OUT/$name.usage.tsv --interval 10 -- \
       make --no-print-directory $run SIGNOFF_JOBS=$jobs > $OUT/$run.log 2>&1 &
@@ -69,6 +86,7 @@ level() {
       grep -E '^(FAIL|ERROR) ' $OUT/$run.log | sed "s/^/    $name: /"
       failed=$((failed + 1))
     fi
+    rmdir $OUT/slot.$slot
     grep -h '^SIGNOFF\|^usage:' $OUT/$run.log | sed "s/^/    $name: /"
     for target in $checks; do
       if step $name $target; then

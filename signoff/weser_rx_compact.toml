@@ -4,10 +4,14 @@ design = "build/eco2/design.json"
 
 # release 1.4: release 1.3's function (the RTL with the patches of releases 1.1 and 1.3) laid out again in the compact
 # outline, from the synthesized netlist that release 1.3's proof of the patched RTL covers
+# the folder of the layout, which the measure of the spare cells' cost sets to its layout without them
+[vars]
+folder = "compact"
+
 [files]
-synth = "build/compact/synth/weser_rx.v"
-def = "build/compact/8_final.def"
-gds = "build/compact/weser_rx.gds"
+synth = "build/$folder/synth/weser_rx.v"
+def = "build/$folder/8_final.def"
+gds = "build/$folder/weser_rx.gds"
 
 # release 1.3's pins, mapped onto the compact outline: every port stays, and each edge keeps its pins in their order
 [frozen]
