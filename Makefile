@@ -731,7 +731,8 @@ $(eval $(call layout_rules,$(COMPACT_BARE),$(COMPACT_SETTINGS) $(COMPACT_PINS),$
 .PHONY: compact-spare-cost
 compact-spare-cost: $(COMPACT_BARE)/$(TOP).gds $(COMPACT)/8_final.odb $(ECO2)/design.json
 	@for folder in $(COMPACT) $(COMPACT_BARE); do \
-	  echo "$$folder: $$(grep -c '^ *- ' $$folder/8_final.def) components; $$(grep -h '^worst slack\|^Design area' $$folder/7_route.log | tr '\n' ';')"; \
+	  echo "$$folder: $$(sed -n '/^COMPONENTS/,/^END COMPONENTS/p' $$folder/8_final.def | grep '^ *- ' | grep -vc 'sg13g2_fill\|sg13g2_decap') placed cells," \
+	    "$$(grep -c '^ *- clkbuf\|^ *- clk_trunk' $$folder/8_final.def) clock buffers; $$(grep -h '^worst slack' $$folder/7_route.log | tail -2 | tr '\n' ';')"; \
 	done
 	signoff run $(COMPACT_SIGNOFF_CONFIG) -D folder=compact_nospares --only power --out build/signoff/compact_nospares_power \
 	  -j $(SIGNOFF_JOBS) | tail -3

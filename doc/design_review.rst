@@ -8,7 +8,8 @@ second reading of the plan, and F1 to F9 from a review of the frozen design (its
 constraints, flow scripts, floorplan, power grid, equivalence setup, RTL clocking and run
 records) after run R03, G1 to G3 from a review of release 1.0 after run R07, which
 rebuilt it once more from a clean checkout, H1 and H2 from a review of release 1.1 after
-run R10, and I1 to I5 from the work on release 1.3 up to its closing run. Run names refer to the testbench runs listed in
+run R10, I1 to I5 from the work on release 1.3 up to its closing run, and C1 and C2 from a
+review of the plan of release 1.4, the compact derivative. Run names refer to the testbench runs listed in
 ``tb/README.rst`` and to the project's own scripts.
 
 .. list-table::
@@ -289,3 +290,29 @@ run R10, and I1 to I5 from the work on release 1.3 up to its closing run. Run na
        definitions in every run.
      - The assertions in ``regs`` (every bench and unit run); the plan's release 1.3
        section.
+   * - C1
+     - In the compact outline (core about 2,031 x 1,244 um) the middle column between the
+       slot-buffer columns is 382 um wide between the 40 um halos, 0.450 mm2 above the
+       state memory, and the engine's cells (0.334 mm2 by connectivity, 0.39 mm2 in the
+       plan's estimate) would fill 74 to 84% of it before repair and the clock tree.
+     - high
+     - The plan gives the engine the middle column and the west 375 um of the gap between
+       pairs 1 and 2 (0.547 mm2, 61%), with the demapper and skid buffer in the gap's east
+       part by the east pins, each region's area derived net of halos; the placement
+       density is set for it (0.72); the loop report holds the loops' slack, their spans
+       and each slot buffer's capture distance to the ring as checks, within release 1.0's
+       spans at placement.
+     - The first placements and global route of R19, with the congestion map and the worst
+       paths: a region that held the engine's cells there drew the ring's paths to its
+       edges (-3.9 and -8.7 ns), and the density alone met timing with the engine in the
+       planned regions (+0.09 ns); ``make compact-loop-placed`` (CI) and ``make
+       compact-loop-report`` (sign-off), seen failing on a placement at a 300 um limit.
+   * - C2
+     - Release 1.1's spare set ties every input low, ``RESET_B`` included, so a spare flop
+       put on a chain is held cleared and shifts a constant 0.
+     - medium
+     - Each spare flop takes the core reset of the nearest register of its group, ``clk``
+       and ``scan_en``, and only ``D`` is tied low.
+     - The scan shift run through every chain of release 1.4 (``make compact-scan-sim``),
+       which failed on chain 6 when one spare flop's reset was tied low in a copy of the
+       routed netlist (R19).

@@ -1080,6 +1080,150 @@ The ECO's stages, each a script on the database of the one before (``make eco2``
 
 Hold or slew fixes would use unused spares or routing alone; R15 needed none.
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3's function laid out again in the chip's second floorplan, which
+reserves at most 2.78 mm2 for each slice against release 1.0's 3.599 mm2. Its RTL is
+release 1.0's with the patches of releases 1.1 and 1.3 (``ID`` 0x5752_0003), and its
+synthesized netlist is the one that ``make eco2-equiv-synth`` proves equal to that RTL,
+since both synthesize the same RTL at the same period. Every other target is release
+1.0's: the clock at 115 MHz, port budgets, modes, OCV and uncertainty, pin edges and the
+clock pin's corner, routing layers, IR drop, insertion delay and skew. Its settings stand in
+``flow/compact.tcl``, read by the same flow scripts as the other layouts, and it is built in
+``build/compact``. This section was written after the first placements of run R19, which
+it cites.
+
+Outline. The floorplan stage sums the synthesized netlist's cells with each flop at its
+scan twin's size, 746,040 um2, and the macros, 1,021,953 um2. At 70% they need a core of
+2,525,700 um2, and a die 1.6 times as wide as high with 30 um from edge to core then
+measures 2,091.36 x 1,304.10 um (the core's sides rounded to the placement grid):
+
+==================  ==========================  =============
+item                size                        area
+==================  ==========================  =============
+die                 2,091.36 x 1,304.10 um      2.727 mm2
+core                2,030.88 x 1,243.62 um      2.526 mm2
+==================  ==========================  =============
+
+The die stays below the ceiling of 2.78 mm2, which therefore does not bind; the floorplan
+stage would size the die at the ceiling instead, and it stops if the die exceeds it. The
+utilization at the floorplan is 70.00%, and the die is 1.604 times as wide as high.
+
+Macros and data flow. Release 1.0's arrangement serves the smaller core unchanged, every
+position derived from the core's corners: the slot-buffer pairs face each other across
+70 um pin channels at the northwest (pair 0), northeast (pair 1) and southeast (pair 2)
+corners, the filter memory stands under pair 0 by the west pins with its pins down, and the
+state memory stands on the south edge with its pins up, its east end 40 um west of pair 2.
+The three channel centres lie 1,019 um from the point equally far from all three,
+(1,046, 652) um, where the loop and ring registers are held in a
+273 um square at 50%, as in release 1.0. Samples enter on the west edge next to the
+filter memory, soft bits and ``irq`` leave on the east edge between pairs 2 and 1, and the
+APB, clock, resets and scan pins stand on the south edge west of the state memory. No other
+arrangement was needed: every path class met at placement (R19), and the pairs' channels
+lie nearer the engine than in release 1.0 (1,019 um against 1,271 um).
+
+Areas by region, net of the 40 um halos (hard blockages) and with each unit's cells found
+from its registers by connectivity (``flow/units.tcl``, flops at their scan twins' size):
+
+=============================  ==========  ===========================  ===========  =====
+region                         area (um2)  units planned                cells (um2)  fill
+=============================  ==========  ===========================  ===========  =====
+middle column, 382 x 1,179 um  450,383     engine                       333,728      61%
+gap between pairs 1 and 2,     212,930     west part: engine; east      32,665       (1)
+824 x 258 um                               part: demapper and skid      (demapper)
+three pin channels,            164,741     slot ports (capture, ECC     112,495      68%
+784 x 70 um                                decode, arbitration)
+southwest, 824 x 632 um less   492,720     filter, slot writer,         267,049      54%
+the state memory's corner                  correlator, APB and
+                                           registers
+=============================  ==========  ===========================  ===========  =====
+
+(1) The engine alone would fill 74% of the middle column before repair and the clock tree
+add about 12% of cell area (review C1). With the west 375 um of the gap between pairs 1 and 2 it
+has 547,000 um2 at 61%, and the demapper and skid buffer keep the east 449 um of the gap
+(116,000 um2), by the east pins, at 28%. R19 first held the engine's cells in exactly that
+region and then let the placement density alone spread them (see below).
+
+Placement density. Global placement's target density is 0.72, the fill at which the
+engine's cells, with the 12% of area that repair, the clock tree and the port buffers add
+(746,040 um2 at the floorplan with flops at their scan twins' size, 833,826 um2 after
+routing in R19), fit the column and the west part of the gap (333,728 um2 x 1.12 / 547,000 um2 = 68%)
+with 4 points to spare, and which lets a denser unit spill into its neighbour's region
+rather than overfill its own. The
+average over the free core is 53% (DPL's 72.3% counts the macros and blockages).
+
+Regions of the engine. Release 1.0 held only the 586 loop and ring registers, in the square
+above. R19 also tried holding the engine's other 26,670 cells in the middle column and the
+west part of the gap (``engine_fill`` at 0.61 in ``flow/floorplan.tcl``): with the square
+cut out of that region the ring's paths missed by 3.9 ns at placement, and with the square
+inside it by 8.7 ns, because cells of the ring's paths were drawn to the region's edges and
+the paths ran back and forth across the column. With the density alone the engine filled
+the column round the square and the west part of the gap, as planned, and the worst path
+at placement was +0.09 ns. Release 1.4 therefore holds the loop and ring registers alone.
+
+Checks on the spans (``make compact-loop-placed``, ``make compact-loop-report``). The loop
+report holds, for release 1.4, the decision loop's and the LMS ring's slack at or above 0
+and the widest span of each set's registers and of its worst path's cells within 370 um,
+release 1.0's at placement (its ring's worst path spanned 274 x 370 um), and each slot
+buffer's capture flops within 1,401 um of the loop and ring registers' centre, release
+1.0's largest at placement (slot buffer 0). At R19's placement the spans were 258 x 242 um
+(loop), 273 x 268 um (ring) and 232 x 367 um (ring's worst path), and the capture flops
+stood 889 to 1,147 um from the ring.
+
+Channels and tracks. Across each 70 um pin channel run 166 horizontal tracks on each of
+Metal3 and Metal5 (0.42 um pitch), along which the 47 capture flops of each buffer stand in
+two rows by their pins. The middle column is 468.6 um between the slot-buffer columns, with
+976 vertical tracks on each of Metal2 and Metal4 (0.48 um pitch), and the gap between pairs
+1 and 2 is 338.3 um high, with 805 horizontal tracks on each of Metal3 and Metal5. Global
+routing keeps release 1.0's shares of each layer free (Metal2 0.65, Metal3 0.5, Metal4 and
+Metal5 0.15); R19's first global route had no overflow and used more than that adjusted
+capacity on 574 gcell edges, by 2,004 tracks in all, mostly at the west mouths of pair 1's
+and pair 2's channels.
+
+Pins. The pins keep release 1.3's edges and order (``pins_map`` in ``flow/floorplan.tcl``):
+each edge's stretch of release 1.3's outline maps onto the same stretch of the new one, the
+positions snapped to the tracks and held two tracks apart, and ``clk`` and ``rst_n`` keep
+their distance from the southwest corner.
+
+==========  ======================================  =======  =============================
+edge        stretch                                 pins     positions
+==========  ======================================  =======  =============================
+west        core's south edge to the filter memory  39 (M3)  30.66 to 662.34 um
+east        between pairs 2 and 1                   32 (M3)  483.42 to 614.88 um, as in 1.3
+south       core's west edge to the state memory's  110 (M2) 6.24 (``clk``) to 411.84 um
+            halo
+==========  ======================================  =======  =============================
+
+Clock. ``clk`` enters 6.3 um from the southwest corner, and the trunk of five
+``sg13g2_buf_16`` runs 1,637 um to the die centre (release 1.0: 1,889 um), where the tree
+starts.
+
+Power grid. The TopMetal1 straps keep release 1.0's rule: VSS-VDD pairs, each centred in
+its slice of the core, with two straps of each net over every macro so that its Metal5
+straps have two ways up. The filter memory, 596.48 um wide, bounds the pitch at 298.2 um,
+so the 2,030.88 um core takes seven slices of 290.12 um (VSS 143.14 um from the core's west
+edge; ``top_strap_slices`` in ``flow/compact.tcl``, worked out in ``flow/pdn.tcl``). The
+drop of the three parts at release 1.0's design density of 89 mA/mm2 scales with the pitch:
+rail 2.2 mV, stack 3.5 mV, strap 0.3 mV, 6.0 mV in all. The placement's density rises from
+0.60 to 0.72, so the densest square may draw up to 1.2 times as much, 7.2 mV, a fifth of
+the 36 mV limit. The chip's feed model is release 1.0's over the new outline: TopMetal2
+straps 15 um wide, VDD and VSS alternating 50 um apart, so 100 um for each net, each feeding
+the block's straps of its own net where they cross. ``signoff/power_sources_compact.toml``
+holds those crossings, made by ``scripts/power_sources.py`` from release 1.4's routed DEF.
+
+Spare cells. Release 1.1's set of ten groups, two over each half of the core-clock
+registers of the registers, the error records, the sequencer, the demapper and the
+engine's control, each of two inverters, two buffers, three NAND2, three NOR2, one A21OI,
+one O21AI, one MUX2, one XOR2 and two scan flops (160 cells and 40 ties), is placed after
+the first global placement (``place_spares`` in ``flow/compact.tcl``). The gates have every
+input tied low. Unlike release 1.1's, the flops are clock-tree sinks and stand on the scan
+chains: each takes ``clk``, the core reset of the register of its group nearest to the
+group's centre, and ``scan_en``, and only ``D`` is tied low (review C2), so that a later
+metal-only fix changes no clock net. The chains take them by place, and they end no chain,
+since their data comes from no register. What they cost is measured against the same layout
+without them (``make compact-spare-cost``, R19).
+
 Verification
 ------------
 
