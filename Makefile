@@ -681,7 +681,16 @@ compact-gds: $(COMPACT)/$(TOP).gds
 # release 1.4's views, its own checks and its sign-off
 COMPACT_VIEWS := $(COMPACT)/views
 $(eval $(call view_rules,$(COMPACT_VIEWS),$(COMPACT)/8_final.odb,$(COMPACT)/$(TOP).gds,$(COMPACT_VARIABLES)))
-COMPACT_VIEW_FILES := $(call view_files,$(COMPACT_VIEWS))
+# the parasitics of each corner, the router's extraction with its capacitance scaled as the sign-off's corners scale
+# theirs (0.88 fast, 1.00 typical, 1.12 slow), each read by its corner's timing model
+SPEF_SCALE_slow := 1.12
+SPEF_SCALE_typical := 1
+SPEF_SCALE_fast := 0.88
+COMPACT_CORNER_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(COMPACT_VIEWS)/$(TOP)_$(corner).spef)
+$(COMPACT_CORNER_SPEFS): $(COMPACT_VIEWS)/$(TOP)_%.spef: $(COMPACT_VIEWS)/$(TOP).spef
+	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT $(SPEF_SCALE_$*) PF/' $< > $@.new && grep -q '^\*C_UNIT $(SPEF_SCALE_$*) PF$$' $@.new && mv $@.new $@
+$(foreach corner,$(VIEW_CORNERS),$(COMPACT_VIEWS)/$(TOP)_$(corner).lib): $(COMPACT_VIEWS)/$(TOP)_%.lib: $(COMPACT_VIEWS)/$(TOP)_%.spef
+COMPACT_VIEW_FILES := $(call view_files,$(COMPACT_VIEWS)) $(COMPACT_CORNER_SPEFS)
 views: $(COMPACT_VIEW_FILES)
 COMPACT_CHECK := CHECK_OUT=$(COMPACT) CHECK_VARIABLES="$(COMPACT_VARIABLES)"
 .PHONY: compact-views compact-read-views compact-signoff-run compact-early compact-scan-sim compact-x-check \
@@ -690,7 +699,7 @@ compact-views: $(COMPACT_VIEW_FILES)
 # the abstract against release 1.3's: every pin on the same edge and in the same order, clk by the southwest corner
 compact-read-views: $(COMPACT_VIEW_FILES) $(ECO2_VIEW_FILES)
 	python3 scripts/read_views.py $(COMPACT_VIEWS) --config $(COMPACT_SIGNOFF_CONFIG) --die-def $(COMPACT)/8_final.def \
-	  --same-order $(ECO2_VIEWS)/$(TOP).lef
+	  --same-order $(ECO2_VIEWS)/$(TOP).lef --corner-spef slow=1.12 typical=1 fast=0.88
 compact-signoff-run: $(ECO2)/design.json $(COMPACT)/$(TOP).gds
 	signoff run $(COMPACT_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)
 compact-early: $(ECO2)/design.json $(COMPACT)/5_place.odb

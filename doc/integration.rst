@@ -232,6 +232,42 @@ draw on the error bank's groups.
 Release 1.2 does not carry the change. It has no spare cells, so the flag would need new
 base layers there.
 
+Release 1.4
+-----------
+
+Release 1.4 is the slice for the chip's second floorplan, which reserves at most 2.78 mm2
+for it. Its function, registers and ``ID`` (0x5752_0003) are release 1.3's, built from the
+same RTL, so firmware and the testbench see no difference; only the layout is new.
+
+Outline and abstract. The die is 2,091.36 x 1,304.10 um (2.727 mm2), sized at 70% starting
+utilization (the plan's release 1.4 section). The abstract (``build/compact/views``) has
+release 1.3's 181 signal pins on the same edges, layers and in the same order along each
+edge (``make compact-read-views`` compares them with release 1.3's abstract): the sample
+stream on the west edge (Metal3, 30.66 to 662.34 um from the south edge), the soft bits and
+``irq`` on the east edge (Metal3, 483.42 to 614.88 um), and the APB, clock, resets and scan
+ports on the south edge (Metal2, 6.24 to 411.84 um from the west edge), with ``clk`` 6.3 um
+from the southwest corner. Positions along the west and south edges are closer together
+than in release 1.3, so the chip's nets reach the same pins in the same order over a
+shorter stretch. Metal1 to Metal5 are blocked but at the pins, the supply pins are the
+block's TopMetal1 straps, and nothing of the block lies on TopMetal2.
+
+Power. The block's VDD and VSS straps run upright on TopMetal1, seven pairs 290.12 um apart.
+The chip feeds them as for release 1.0: horizontal TopMetal2 straps 15 um wide, VDD and VSS
+alternating 50 um apart, each joining the block's straps of its own net where they cross
+(``signoff/power_sources_compact.toml`` lists those points). The power on the workload and
+the static drop stand in the closing run's record.
+
+Timing views. The chip takes release 1.4's GDS, LEF, the netlists with and without supply
+pins, the SPEF, the Liberty views at the slow, typical and fast corners (each written in a
+session with one corner) and the SDC of each mode, which ``make views`` writes into
+``build/compact/views``. The port budgets, drivers and loads are release 1.0's.
+
+Scan and spare cells. The eight chains hold 4,932 flops, the 20 spare flops among them:
+chains 0 to 6 on ``clk`` hold 695 or 696 flops and chain 7 on ``pclk`` 63, and the chip's
+test program takes the lengths from the scan shift run. Release 1.4 carries release 1.1's
+spare set of ten groups (140 gates and 20 flops, names ``spare_*``), whose flops are already
+on the clock tree and the chains, so a later metal-only fix needs no new clock wiring.
+
 Not checked
 -----------
 

@@ -98,7 +98,9 @@ if {$view eq "block"} {
     foreach macro $macro_masters {
       read_liberty -corner $corner $kit_refs/sg13g2_sram/lib/${macro}_$macro_lib_corner($corner).lib
     }
-    read_spef -corner $corner $views/$design_top.spef
+    # a corner's own parasitics where the views hold them
+    set corner_spef $views/${design_top}_$corner.spef
+    read_spef -corner $corner [expr {[file exists $corner_spef] ? $corner_spef : "$views/$design_top.spef"}]
   }
 
   # the ports' drivers are left out, since the chip's own take their place and would count twice

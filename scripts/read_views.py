@@ -479,7 +479,29 @@ def check_liberty(path, corner, expected, macro, sdc):
 
 
 # SPEF
-def check_spef(path, macro, netlist):
+def check_corner_spefs(path, scales):
+    """Each corner's parasitics: the common file with its capacitance unit scaled as the sign-off's corner scales it."""
+    print(f"\n== SPEF of each corner beside {path}")
+    try:
+        with open(path) as file:
+            common = file.read().splitlines()
+    except OSError as error:
+        verdict(False, f"{path} read ({error})")
+        return
+    for corner, scale in scales.items():
+        corner_path = path[:-len(".spef")] + f"_{corner}.spef"
+        if not present(corner_path):
+            continue
+        with open(corner_path) as file:
+            lines = file.read().splitlines()
+        differ = [number for number, (line, old) in enumerate(zip(lines, common), 1) if line != old]
+        unit = next((line for line in lines[:20] if line.startswith("*C_UNIT")), None)
+        verdict(len(lines) == len(common) and unit == f"*C_UNIT {scale} PF" and
+                all(common[number - 1] == "*C_UNIT 1 PF" for number in differ),
+                f"{os.path.basename(corner_path)}: {unit}, {len(differ)} line differs from the common file")
+
+
+def check_spef(path, macro, netlist, corners=False):
     print(f"\n== SPEF {path}")
     if not present(path):
         return
@@ -520,8 +542,9 @@ def check_spef(path, macro, netlist):
         single = sum(1 for n, count in netlist["loads"].items() if count < 2 and n not in nets)
         verdict(not missing, f"{len(netlist['loads'])} nets in the netlist, {len(netlist['loads']) - len(missing) - single} "
                 f"extracted, {single} with fewer than two pins left out" + (f", missing {missing[:6]}" if missing else ""))
-    others = [name for name in os.listdir(os.path.dirname(path)) if name.endswith(".spef") and name != os.path.basename(path)]
-    verdict(not others, "one parasitics file serves every corner" + (f", but also {others}" if others else ""))
+    if not corners:
+        others = [name for name in os.listdir(os.path.dirname(path)) if name.endswith(".spef") and name != os.path.basename(path)]
+        verdict(not others, "one parasitics file serves every corner" + (f", but also {others}" if others else ""))
 
 
 # netlists
@@ -692,7 +715,8 @@ def check_same_order(path, reference):
         moved = sorted(set(order[edge]) ^ set(earlier_order[edge]))
         first = next((index for index, (a, b) in enumerate(zip(order[edge], earlier_order[edge])) if a != b), None)
         verdict(not moved and first is None,
-                f"{edge}: {len(order[edge])} pins against {len(earlier_order[edge])}, the same pins in the same order"
+                f"{edge}: {len(order[edge])} pins against {len(earlier_order[edge])}"
+                + (", the same pins in the same order" if not moved and first is None else "")
                 + (f"; on one edge only: {moved[:6]}" if moved else "")
                 + (f"; first out of order at {first}: {order[edge][first]} for {earlier_order[edge][first]}" if first is not None else ""))
 
@@ -705,6 +729,8 @@ def main():
     parser.add_argument("--same-lef", help="abstract of an earlier release that this one must equal, line for line")
     parser.add_argument("--same-pins", help="abstract of an earlier release whose size, pins and obstructions this one keeps")
     parser.add_argument("--same-order", help="abstract of an earlier release whose pins this one keeps on the same edges, in the same order")
+    parser.add_argument("--corner-spef", nargs="+", metavar="CORNER=SCALE",
+                        help="a parasitics file for each corner beside the common one, its capacitance unit so scaled")
     parser.add_argument("--die-def", help="final DEF whose die the views must have, for an outline not frozen in the settings")
     arguments = parser.parse_args()
     views = arguments.views
@@ -736,7 +762,10 @@ def main():
         verdict(False, "corners compared, with every Liberty read")
 
     netlist = check_netlists(views, macro)
-    check_spef(os.path.join(views, f"{TOP}.spef"), macro, netlist)
+    check_spef(os.path.join(views, f"{TOP}.spef"), macro, netlist, corners=bool(arguments.corner_spef))
+    if arguments.corner_spef:
+        check_corner_spefs(os.path.join(views, f"{TOP}.spef"),
+                           dict(entry.split("=", 1) for entry in arguments.corner_spef))
     check_gds(os.path.join(views, f"{TOP}.gds"), expected)
     if arguments.same_lef:
         check_same_lef(os.path.join(views, f"{TOP}.lef"), arguments.same_lef)
