@@ -219,7 +219,8 @@ signoff-run:
 CI_FIRST ?= ci-sources
 CI_SIMULATION ?= test-model test-unit bench bench-sizes eco-bench eco-unit eco2-unit eco2-unit-wrong eco2-bench
 CI_LAYOUT ?= place check-floorplan loop-report equiv early eco-equiv-synth g130-equiv-synth g130-place g130-check-placed \
-  g130-loop-placed g130-early eco2-equiv-synth eco2-early eco2-equiv-final
+  g130-loop-placed g130-early eco2-equiv-synth eco2-early eco2-equiv-final compact-place compact-check-placed \
+  compact-loop-placed compact-early
 CI_STEPS ?= eco-src eco2-src $(CI_SIMULATION) $(CI_LAYOUT)
 ci:
 	@scripts/run_lanes.sh "$(CI_FIRST)" "$(CI_SIMULATION)" "$(CI_LAYOUT)"
