@@ -214,21 +214,26 @@ base-loop-report: $(FLOW)/8_final.odb
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)
 
-# every CI step, each counted as passed or failed: the patched copies first, then the simulations and the layout
-# steps in two lanes side by side, each lane's steps in turn, and each sign-off run with a folder of its own
-CI_FIRST ?= ci-sources
-CI_SIMULATION ?= test-model test-unit bench bench-sizes eco-bench eco-unit eco2-unit eco2-unit-wrong eco2-bench
+# every CI step, each counted as passed or failed: the shared inputs first, then the simulations, the layout steps of
+# releases 1.0 to 1.3 and those of release 1.4 in three lanes side by side, each lane's steps in turn, and each sign-off
+# run with a folder of its own
+# the first step builds side by side what more than one lane reads: both patched copies, release 1.0's floorplan and
+# release 1.3's synthesized netlist
+CI_FIRST ?= ci-first
+CI_SIMULATION ?= test-model test-unit bench bench-sizes eco-bench eco-unit eco2-unit eco2-unit-wrong
 CI_LAYOUT ?= place check-floorplan loop-report equiv early eco-equiv-synth g130-equiv-synth g130-place g130-check-placed \
-  g130-loop-placed g130-early eco2-equiv-synth eco2-early eco2-equiv-final compact-place compact-check-placed \
-  compact-loop-placed compact-early
-CI_STEPS ?= eco-src eco2-src $(CI_SIMULATION) $(CI_LAYOUT)
+  g130-loop-placed g130-early eco2-early eco2-equiv-final
+CI_COMPACT ?= eco2-bench eco2-equiv-synth compact-place compact-check-placed compact-loop-placed compact-early
+CI_STEPS ?= eco-src eco2-src $(CI_SIMULATION) $(CI_LAYOUT) $(CI_COMPACT)
 ci:
-	@scripts/run_lanes.sh "$(CI_FIRST)" "$(CI_SIMULATION)" "$(CI_LAYOUT)"
+	@scripts/run_lanes.sh "$(CI_FIRST)" "$(CI_SIMULATION)" "$(CI_LAYOUT)" "$(CI_COMPACT)"
 # the same steps one after another
 ci-serial:
 	@scripts/run_steps.sh $(CI_STEPS)
 # both patched copies, side by side
 ci-sources: eco-src eco2-src
+.PHONY: ci-first
+ci-first: ci-sources $(FLOW)/4_pdn.odb $(ECO2)/synth/$(TOP).v
 
 clean:
 	rm -rf $(FLOW)/synth $(FLOW)/reports $(FLOW)/*.stamp $(FLOW)/*.odb $(FLOW)/*.def $(FLOW)/*.log $(FLOW)/*.png $(FLOW)/*.v $(FLOW)/*.gds
@@ -663,13 +668,15 @@ $(ECO2)/$(TOP)_eco2.png: $(ECO2)/10_eco.odb $(ECO2_MAP)/map.tcl scripts/layout_p
 # mapped onto its edges and release 1.1's spare set designed in; its settings are flow/compact.tcl
 COMPACT := build/compact
 COMPACT_SETTINGS := flow/compact.tcl flow/eco_settings.tcl flow/units.tcl
-COMPACT_PINS := $(ECO)/9_eco.def
+# the pins of release 1.0's floorplan, which releases 1.1 and 1.3 keep (their sign-off's [frozen] pins), so that CI can
+# place release 1.4 before release 1.1 is built
+COMPACT_PINS := $(FLOW)/2_floorplan.def
 COMPACT_VARIABLES := GRADE_SETTINGS=flow/compact.tcl PINS_DEF=$(COMPACT_PINS)
 COMPACT_SIGNOFF_CONFIG := signoff/weser_rx_compact.toml
 $(COMPACT)/synth/$(TOP).v: $(ECO2)/synth/$(TOP).v
 	@mkdir -p $(@D)
 	cp $< $@
-$(COMPACT)/1_setup.stamp: $(COMPACT_PINS)
+$(COMPACT)/1_setup.stamp: $(FLOW)/2_floorplan.odb
 $(eval $(call layout_rules,$(COMPACT),$(COMPACT_SETTINGS) $(COMPACT_PINS),$(COMPACT_VARIABLES)))
 .PHONY: compact-floorplan compact-place compact-cts compact-route compact-final compact-gds
 compact-floorplan: $(COMPACT)/4_pdn.odb
@@ -701,8 +708,10 @@ compact-views: $(COMPACT_VIEW_FILES)
 compact-read-views: $(COMPACT_VIEW_FILES) $(ECO2_VIEW_FILES)
 	python3 scripts/read_views.py $(COMPACT_VIEWS) --config $(COMPACT_SIGNOFF_CONFIG) --die-def $(COMPACT)/8_final.def \
 	  --same-order $(ECO2_VIEWS)/$(TOP).lef --corner-spef slow=1.12 typical=1 fast=0.88
+# COMPACT_SIGNOFF_OPTIONS, as --record, go to release 1.4's run alone
+COMPACT_SIGNOFF_OPTIONS ?=
 compact-signoff-run: $(ECO2)/design.json $(COMPACT)/$(TOP).gds
-	signoff run $(COMPACT_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)
+	signoff run $(COMPACT_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) $(COMPACT_SIGNOFF_OPTIONS)
 compact-early: $(ECO2)/design.json $(COMPACT)/5_place.odb
 	signoff run $(COMPACT_SIGNOFF_CONFIG) --early $(COMPACT)/5_place.def --out build/signoff/weser_rx_compact_early
 compact-scan-sim: $(COMPACT)/8_final.odb
@@ -736,7 +745,7 @@ COMPACT_BARE := build/compact_nospares
 $(COMPACT_BARE)/synth/$(TOP).v: $(ECO2)/synth/$(TOP).v
 	@mkdir -p $(@D)
 	cp $< $@
-$(COMPACT_BARE)/1_setup.stamp: $(COMPACT_PINS)
+$(COMPACT_BARE)/1_setup.stamp: $(FLOW)/2_floorplan.odb
 $(eval $(call layout_rules,$(COMPACT_BARE),$(COMPACT_SETTINGS) $(COMPACT_PINS),$(COMPACT_VARIABLES) PLACE_SPARES=0))
 .PHONY: compact-spare-cost
 compact-spare-cost: $(COMPACT_BARE)/$(TOP).gds $(COMPACT)/8_final.odb $(ECO2)/design.json
