@@ -1186,14 +1186,14 @@ each edge's stretch of release 1.3's outline maps onto the same stretch of the n
 positions snapped to the tracks and held two tracks apart, and ``clk`` and ``rst_n`` keep
 their distance from the southwest corner.
 
-==========  ======================================  =======  =============================
-edge        stretch                                 pins     positions
-==========  ======================================  =======  =============================
-west        core's south edge to the filter memory  39 (M3)  30.66 to 662.34 um
-east        between pairs 2 and 1                   32 (M3)  483.42 to 614.88 um, as in 1.3
-south       core's west edge to the state memory's  110 (M2) 6.24 (``clk``) to 411.84 um
+==========  ======================================  ========  =============================
+edge        stretch                                 pins      positions
+==========  ======================================  ========  =============================
+west        core's south edge to the filter memory  39 (M3)   30.66 to 662.34 um
+east        between pairs 2 and 1                   32 (M3)   483.42 to 614.88 um, as in 1.3
+south       core's west edge to the state memory's  110 (M2)  6.24 (``clk``) to 411.84 um
             halo
-==========  ======================================  =======  =============================
+==========  ======================================  ========  =============================
 
 Clock. ``clk`` enters 6.3 um from the southwest corner, and the trunk of five
 ``sg13g2_buf_16`` runs 1,637 um to the die centre (release 1.0: 1,889 um), where the tree

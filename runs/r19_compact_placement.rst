@@ -39,7 +39,7 @@ try                                                 WNS (ns)  TNS      hold (ns)
    ring square cut out of that region (61%)
 2. the same region with the square inside it        -8.708    -536.5   -0.59 i    389
 3. loop and ring square only, density 0.72          +0.094    0        -0.57 i    184
-release 1.0 (release 1.3's placement), density 0.60 +0.302    0        -0.60 i
+release 1.0 (1.3's placement), density 0.60         +0.302    0        -0.60 i
 ==================================================  ========  =======  =========  ==========
 
 In tries 1 and 2 every failing path ran from the loop's error or the derotator's window
