@@ -232,8 +232,7 @@ ci-serial:
 	@scripts/run_steps.sh $(CI_STEPS)
 # both patched copies, side by side
 ci-sources: eco-src eco2-src
-.PHONY: ci-first
-ci-first: ci-sources $(FLOW)/4_pdn.odb $(ECO2)/synth/$(TOP).v
+
 
 clean:
 	rm -rf $(FLOW)/synth $(FLOW)/reports $(FLOW)/*.stamp $(FLOW)/*.odb $(FLOW)/*.def $(FLOW)/*.log $(FLOW)/*.png $(FLOW)/*.v $(FLOW)/*.gds
@@ -765,3 +764,7 @@ $(COMPACT)/$(TOP)_congestion.png: $(COMPACT)/7_route.odb scripts/layout_picture.
 	PICTURE_CONGESTION=$(COMPACT)/reports/congestion.rpt $(PYTHON_EXE) scripts/layout_picture.py $(COMPACT)/5_place.def $@ 800 \
 	  > $(COMPACT)/congestion_map.log 2>&1 || { tail -20 $(COMPACT)/congestion_map.log; exit 1; }
 	@cat $(COMPACT)/congestion_map.log
+
+# CI's first step, after every folder that it names is defined
+.PHONY: ci-first
+ci-first: ci-sources $(FLOW)/4_pdn.odb $(ECO2)/synth/$(TOP).v

@@ -2,12 +2,27 @@
 # runs the first argument's make targets in turn, then each further argument's targets in turn with those lanes side
 # by side; each argument is one quoted list of targets, and each lane's output is printed whole once all have ended
 # a lane shares with another lane only what the first list has built, whose stamps then stay as they are
+# a stop (TERM, INT or HUP) ends every lane and everything under it before this script ends
+stop() {
+  trap - TERM INT HUP
+  python3 scripts/run_usage.py --stop $$
+  echo "stopped"
+  exit 143
+}
+trap stop TERM INT HUP
 mkdir -p build/ci
 start=$(date +%s)
 status=0
-scripts/run_steps.sh $1 > build/ci/lane_0.out 2>&1 || status=1
+scripts/run_steps.sh $1 > build/ci/lane_0.out 2>&1 &
+wait $! || status=1
 cat build/ci/lane_0.out
 shift
+if [ "$status" -ne 0 ]; then
+  # the lanes read what the first list builds, and side by side they would build it again at once
+  echo "FAIL the first list failed, so its lanes were not run: $*"
+  echo "in all: the first list failed, $(echo $* | wc -w) lane steps not run ($(( $(date +%s) - start )) s)"
+  exit 1
+fi
 pids=()
 lane=0
 for steps in "$@"; do
