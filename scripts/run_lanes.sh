@@ -3,6 +3,8 @@
 # by side; each argument is one quoted list of targets, and each lane's output is printed whole once all have ended
 # a lane shares with another lane only what the first list has built, whose stamps then stay as they are
 # a stop (TERM, INT or HUP) ends every lane and everything under it before this script ends
+# every process under this script carries its tag, by which a stop also finds one that has left the tree
+export RUN_STOP_TAG=${RUN_STOP_TAG:-$$-$(date +%s)}
 stop() {
   trap - TERM INT HUP
   python3 scripts/run_usage.py --stop $$

@@ -11,6 +11,8 @@ OUT=build/levels
 runs=$1
 jobs=$2
 shift 2
+# every process under this script carries its tag, by which a stop also finds one that has left the tree
+export RUN_STOP_TAG=${RUN_STOP_TAG:-$$-$(date +%s)}
 stop() {
   trap - TERM INT HUP
   python3 scripts/run_usage.py --stop $$

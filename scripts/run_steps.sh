@@ -1,6 +1,8 @@
 #!/bin/bash
 # runs each make target in turn, logs it, and ends with a count of passed and failed steps
 # a stop (TERM, INT or HUP) ends the make call and everything under it before this script ends
+# every process under this script carries its tag, by which a stop also finds one that has left the tree
+export RUN_STOP_TAG=${RUN_STOP_TAG:-$$-$(date +%s)}
 stop() {
   trap - TERM INT HUP
   python3 scripts/run_usage.py --stop $$

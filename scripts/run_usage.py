@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Runs one command and measures what its whole process tree uses.
 
-Every INTERVAL seconds it reads /proc for the command and all its descendants (also those that start a session of
-their own) and writes one row: seconds since the start, processes, summed resident memory in MiB, and the cores
+Every INTERVAL seconds it reads /proc for the command and all its descendants, with every process that carries the
+command's tag in its environment (also one whose parent has ended), and writes one row: seconds since the start, processes, summed resident memory in MiB, and the cores
 busy since the last row (CPU seconds of the tree over the interval).  At the end it prints the wall time, the
 CPU time of the whole tree (from the kernel's account of waited-for children), the peak of the summed resident
 memory and the largest single process.
@@ -10,7 +10,8 @@ memory and the largest single process.
 A stop (TERM, INT or HUP) ends the command's whole tree before this script ends.
 
 usage: run_usage.py --output TSV [--interval S] -- COMMAND ...
-       run_usage.py --stop PID      ends every descendant of PID (TERM, then KILL after ten seconds), not PID itself
+       run_usage.py --stop PID      ends every descendant of PID and every process with the caller's RUN_STOP_TAG
+                                    (TERM, then KILL after ten seconds), not PID itself
 """
 import argparse
 import os
@@ -42,26 +43,48 @@ def processes():
     return table
 
 
-def tree(table, root):
-    """root and all its descendants in table"""
+# every process started under a measured command carries the first variable, and under a step runner the second, so
+# that one that leaves the tree (its parent ended, or it was started apart) is still found
+TAG = "RUN_USAGE_TAG"
+STOP_TAG = "RUN_STOP_TAG"
+
+
+def tagged(tag, variable=TAG):
+    """pids whose environment holds variable=tag"""
+    marker = f"{variable}={tag}".encode()
+    found = []
+    for name in os.listdir("/proc"):
+        if not name.isdigit():
+            continue
+        try:
+            with open(f"/proc/{name}/environ", "rb") as handle:
+                if marker in handle.read().split(b"\0"):
+                    found.append(int(name))
+        except OSError:
+            continue
+    return found
+
+
+def tree(table, root, tag=None, variable=TAG):
+    """root and all its descendants in table, and with a tag every process that carries it"""
     children = {}
     for pid, (parent, _, _) in table.items():
         children.setdefault(parent, []).append(pid)
-    found, todo = [], [root]
+    found, todo = [], [root] + ([pid for pid in tagged(tag, variable) if pid in table] if tag else [])
     while todo:
         pid = todo.pop()
-        if pid in table:
+        if pid in table and pid not in found:
             found.append(pid)
         todo.extend(children.get(pid, []))
     return found
 
 
-def stop_tree(root, keep_root=False):
+def stop_tree(root, keep_root=False, tag=None, variable=TAG):
     """TERM to root's tree, then KILL to what is left of it after ten seconds
 
-    The tree is read before the first signal, so that a process whose parent ends first and which is then
-    adopted elsewhere is still ended."""
-    pids = set(tree(processes(), root)) - {os.getpid()}
+    The tree is read before the first signal, and again with the tag before the second, so that a process whose
+    parent ends first and which is then adopted elsewhere is still ended."""
+    pids = set(tree(processes(), root, tag, variable)) - {os.getpid()}
     if keep_root:
         pids.discard(root)
 
@@ -76,7 +99,7 @@ def stop_tree(root, keep_root=False):
     deadline = time.time() + 10
     while time.time() < deadline and pids & set(processes()):
         time.sleep(0.5)
-    left = (pids | set(tree(processes(), root))) - {os.getpid()}
+    left = (pids | set(tree(processes(), root, tag, variable))) - {os.getpid()}
     if keep_root:
         left.discard(root)
     send(signal.SIGKILL, left & set(processes()))
@@ -90,7 +113,7 @@ def main():
     parser.add_argument("command", nargs=argparse.REMAINDER)
     args = parser.parse_args()
     if args.stop:
-        stop_tree(args.stop, keep_root=True)
+        stop_tree(args.stop, keep_root=True, tag=os.environ.get(STOP_TAG), variable=STOP_TAG)
         return 0
     if not args.output:
         parser.error("--output is needed")
@@ -98,10 +121,11 @@ def main():
     if not command:
         parser.error("no command")
     start = time.time()
-    child = subprocess.Popen(command)
+    tag = f"{os.getpid()}-{start:.0f}"
+    child = subprocess.Popen(command, env=dict(os.environ, **{TAG: tag}))
 
     def stop(signum, _frame):
-        stop_tree(child.pid)
+        stop_tree(child.pid, tag=tag)
         sys.exit(128 + signum)
 
     for sig in (signal.SIGTERM, signal.SIGINT, signal.SIGHUP):
@@ -115,7 +139,7 @@ def main():
         while child.poll() is None:
             time.sleep(args.interval)
             table = processes()
-            pids = tree(table, child.pid)
+            pids = tree(table, child.pid, tag)
             resident = sum(table[pid][2] for pid in pids)
             largest = max([largest] + [table[pid][2] for pid in pids])
             for pid in pids:
