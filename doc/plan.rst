@@ -1224,6 +1224,39 @@ metal-only fix changes no clock net. The chains take them by place, and they end
 since their data comes from no register. What they cost is measured against the same layout
 without them (``make compact-spare-cost``, R19).
 
+Sign-off of every level
+-----------------------
+
+``make signoff`` builds each level's layout and views and reads them, then starts that
+level's sign-off run, and then runs its own checks; the levels go side by side, each after
+the level whose layout it reads (``scripts/run_levels.sh``). How many runs go at once, and
+with how many cores each, follows from one probe: release 1.0's whole sign-off alone at
+``-j 3`` under ``scripts/run_usage.py``, which sums every process of the run every five
+seconds (``build/usage/probe_weser_rx_j3.tsv``). The probe was stopped after 4,596 s, when
+every check but the DRC's extra-rules decks had passed (LVS among them), to start R18; those
+decks run one core each and held the run at 9.2 GiB.
+
+==============================  ===================================================
+figure                          probe
+==============================  ===================================================
+CPU time                        10,742 s in 4,596 s, 2.34 cores on average
+peak memory of the run          10.73 GiB at 763 s (the RTL comparison); 9 GiB or more
+                                for about 10 minutes in all, 4 to 7 GiB most of the run
+memory of the machine           47 GiB, 46 GiB free before the runs
+==============================  ===================================================
+
+Runs at once: four. Five runs at their peak would need 53.7 GiB; four need 42.9 GiB and
+leave 3 GiB of the free memory for the layouts and own checks that run beside them (a
+router session took at most 1 GiB). Runs start as their levels' builds end, minutes apart,
+but nothing keeps their peaks apart, so the bound takes them together. Cores: three each.
+A run used 2.34 cores on average at ``-j 3``, and its longest parts run on one core (the
+RTL comparison, the DRC's extra-rules decks), so more cores would shorten it little, while
+four runs at three cores take 12 of the 15 and leave three for the builds and checks
+beside them. These are ``SIGNOFF_LEVEL_RUNS`` and ``SIGNOFF_LEVEL_JOBS`` in the Makefile; a
+fifth level waits for the first run to end. Each run's own use is measured again in
+``build/levels/NAME.usage.tsv`` and printed with its verdict.
+
+
 Verification
 ------------
 
