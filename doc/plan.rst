@@ -1232,7 +1232,7 @@ level's sign-off run, and then runs its own checks; the levels go side by side, 
 the level whose layout it reads (``scripts/run_levels.sh``). How many runs go at once, and
 with how many cores each, follows from one probe: release 1.0's whole sign-off alone at
 ``-j 3`` under ``scripts/run_usage.py``, which sums every process of the run every five
-seconds (``build/usage/probe_weser_rx_j3.tsv``). The probe was stopped after 4,596 s, when
+seconds (``runs/r18_probe_usage.tsv``). The probe was stopped after 4,596 s, when
 every check but the DRC's extra-rules decks had passed (LVS among them), to start R18; those
 decks run one core each and held the run at 9.2 GiB.
 

@@ -37,10 +37,15 @@ r15 ECO 2, loads within limit  ECO, part  57,721    +0.661   0        +0.063    
 r16 release 1.0 rebuilt        sign-off   57,362    +0.667   0        +0.063    0      0        824,331
 r16 release 1.3 ECO 2          sign-off   57,721    +0.661   0        +0.063    0      0        830,135
 r17 release 1.3                sign-off   57,721    +0.661   0        +0.063    0      0        830,135
+r19 1.4 engine held, cut out   placement  n/a       -3.906   -233.5   -0.59 i   n/a    n/a      n/a
+r19 1.4 engine held, square    placement  n/a       -8.708   -536.5   -0.59 i   n/a    n/a      n/a
+r19 1.4 loop region, 0.72      placement  n/a       +0.094   0        -0.57 i   n/a    n/a      n/a
+r19 1.4 routed                 flow       57,802    +0.51 f  0        +0.05 f   0      n/a      833,826
 =============================  =========  ========  =======  =======  ========  =====  =======  =========
 
 The grade's rows (r11 to r14) are timed at its period of 7.692 ns, the others at 8.695 ns.
-``timing``: the sign-off's timing checks alone (R12). ``i``: ideal clocks and no hold repair, so not a finding. ``p``: read while the new flops'
+``timing``: the sign-off's timing checks alone (R12). ``flow`` and ``f``: the flow's own
+timing after routing, with the kit's Liberty and the router's extraction (R19). ``i``: ideal clocks and no hold repair, so not a finding. ``p``: read while the new flops'
 nets had no parasitics (R08), so not comparable. ``ECO, part``: the ECO of release 1.1 on
 release 1.0's routed database, with some of the sign-off's checks (R08), or the ECO of
 release 1.3 on release 1.1's (R15); the overflow column then gives the ECO router's

@@ -7,7 +7,8 @@
 # RUNS runs are going, with JOBS cores, measured by run_usage.py; its own checks follow the run
 # every step is counted as passed or failed, and a step that cannot start because an earlier one failed counts as
 # failed; a stop (TERM, INT or HUP) ends every make call and sign-off run under this script
-OUT=build/levels
+# the folder of the runner's logs, markers and slots; a second runner beside another needs a folder of its own
+OUT=${LEVELS_OUT:-build/levels}
 runs=$1
 jobs=$2
 shift 2
@@ -112,15 +113,18 @@ names=()
 for spec in "$@"; do
   names+=("${spec%%|*}")
 done
-# a level waits only for a level of this call
+specs=()
 for spec in "$@"; do
   IFS='|' read -r name after rest <<< "$spec"
   if [ -n "$after" ] && ! printf '%s\n' "${names[@]}" | grep -qxF "$after"; then
-    echo "FAIL $name: it follows $after, which is no level of this call"
-    exit 1
+    echo "note: $name follows $after, which this call leaves out, and starts at once"
+    spec="$name||$rest"
   fi
+  specs+=("$spec")
 done
-for spec in "$@"; do
+# a level waits only for a level of this call; one that follows a level left out of the call builds what it reads
+# itself, in its own steps
+for spec in "${specs[@]}"; do
   level "$spec" &
 done
 wait
