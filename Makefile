@@ -194,9 +194,9 @@ early: $(FLOW)/5_place.odb
 SIGNOFF_OPTIONS ?=
 # the sign-off's cores, which change no figure, while the layout's thread count stays pinned
 SIGNOFF_JOBS ?= $(THREADS)
-# four runs at once, three cores each, from one probe's peak memory and CPU time (the plan's section on the sign-off
-# of every level)
-SIGNOFF_LEVEL_RUNS ?= 4
+# three runs at once, three cores each, from the runs' peak memory and CPU time (the plan's section on the sign-off of
+# every level)
+SIGNOFF_LEVEL_RUNS ?= 3
 SIGNOFF_LEVEL_JOBS ?= 3
 LEVEL_weser_rx := weser_rx||gds base-views read-views|signoff-run|scan-sim x-check clock-report base-loop-report \
   check-floorplan

@@ -1230,32 +1230,41 @@ Sign-off of every level
 ``make signoff`` builds each level's layout and views and reads them, then starts that
 level's sign-off run, and then runs its own checks; the levels go side by side, each after
 the level whose layout it reads (``scripts/run_levels.sh``). How many runs go at once, and
-with how many cores each, follows from one probe: release 1.0's whole sign-off alone at
-``-j 3`` under ``scripts/run_usage.py``, which sums every process of the run every five
-seconds (``runs/r18_probe_usage.tsv``). The probe was stopped after 4,596 s, when
-every check but the DRC's extra-rules decks had passed (LVS among them), to start R18; those
-decks run one core each and held the run at 9.2 GiB.
+with how many cores each, follows from the measured CPU time and memory of the runs, which
+``scripts/run_usage.py`` sums over every process of a run every few seconds.
+
+The first derivation took one probe: release 1.0's whole sign-off alone at ``-j 3``
+(``runs/r18_probe_usage.tsv``), stopped after 4,596 s, when every check but the DRC's
+extra-rules decks had passed. It had used 2.34 cores on average and 10.73 GiB at most (at
+763 s, in the RTL comparison), so four runs of three cores (42.9 GiB, 12 cores) were set.
+That was wrong: the probe had stopped while only two DRC decks ran beside the sign-off's
+main process. In R18 the four runs reached their DRC together, each with its main process
+(5 to 6.5 GiB) and three decks of about 2.5 GiB at once, and each run's peak rose to 12.0
+to 13.8 GiB; the machine's free memory fell to 0.6 GiB, and a swap file, added by hand
+during R18, kept the runs from being killed. The four runs also slowed the RTL comparison of
+the three patched levels past its steps' time-outs (R18): it failed there after more than
+7,200 s with registers left unmatched, and passed in 774 s when run again with two other
+runs beside it.
 
 ==============================  ===================================================
-figure                          probe
+figure                          R18's four runs, side by side at ``-j 3``
 ==============================  ===================================================
-CPU time                        10,742 s in 4,596 s, 2.34 cores on average
-peak memory of the run          10.73 GiB at 763 s (the RTL comparison); 9 GiB or more
-                                for about 10 minutes in all, 4 to 7 GiB most of the run
-memory of the machine           47 GiB, 46 GiB free before the runs
+wall time                       7,619 to 8,100 s
+CPU time                        2.73 to 2.87 cores on average
+peak memory of a run            11.97 to 13.83 GiB, in the DRC, with three decks at once
+memory of the machine           47 GiB, 46 GiB free before the runs, no swap
 ==============================  ===================================================
 
-Runs at once: four. Five runs at their peak would need 53.7 GiB; four need 42.9 GiB and
-leave 3 GiB of the free memory for the layouts and own checks that run beside them (a
-router session took at most 1 GiB). Runs start as their levels' builds end, minutes apart,
-but nothing keeps their peaks apart, so the bound takes them together. Cores: three each.
-A run used 2.34 cores on average at ``-j 3``, and its longest parts run on one core (the
-RTL comparison, the DRC's extra-rules decks), so more cores would shorten it little, while
-four runs at three cores take 12 of the 15 and leave three for the builds and checks
-beside them. These are ``SIGNOFF_LEVEL_RUNS`` and ``SIGNOFF_LEVEL_JOBS`` in the Makefile; a
-fifth level waits for the first run to end. Each run's own use is measured again in
-``build/levels/NAME.usage.tsv`` and printed with its verdict.
+Runs at once: three. Three runs at their peak need 41.5 GiB and leave 4.5 GiB of the free
+memory for the layouts and own checks that run beside them (a router session took at most
+1 GiB); four would need 55.3 GiB. Every configuration sets ``patience = 2``, which doubles
+each tool's time-out, for the slower steps of runs that share the machine.
 
+Cores: three each. A run used 2.7 to 2.9 cores on average, its longest parts run on one core each (the RTL comparison, each DRC deck), and each core
+more lets one more DRC deck of about 2.5 GiB run at once, which the memory does not hold.
+Three runs of three cores take 9 of the 15 cores and leave the rest to the builds and own
+checks. These are ``SIGNOFF_LEVEL_RUNS`` and ``SIGNOFF_LEVEL_JOBS`` in the Makefile; a
+fourth and fifth level wait for a run to end, so five levels take about two runs' time.
 
 Verification
 ------------

@@ -161,5 +161,8 @@ placed cells                 57,802       57,955       repair and the tree diffe
 clock buffers                1,046        980          66 more buffers for the 20 more sinks
 setup, flow, routed          +0.51 ns     +0.65 ns
 hold, flow, routed           +0.05 ns     +0.05 ns
-clock power, workload        see R20      see R20      the sign-off's power check
+power, workload (typical)    see R20      10.919 mW    the sign-off's power check (``make
+                                                       compact-spare-cost``); with spares from
+                                                       release 1.4's sign-off run
+clock power, workload        see R20      2.289 mW
 ===========================  ===========  ===========  =======================================

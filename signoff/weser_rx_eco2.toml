@@ -1,5 +1,9 @@
 include = ["signoff/weser_rx.limits.toml", "signoff/power_sources.toml"]
 name = "weser_rx_eco2"
+# every tool's time-out doubled, since make signoff runs the levels side by side on one machine: in R18, four runs at
+# once slowed the RTL comparison of the patched levels past its steps' time-outs (over 7,200 s, against 774 s when
+# run again beside two other runs) and left registers unmatched
+patience = 2
 design = "build/eco2/design.json"
 
 # release 1.3: the ECO's last netlist and its layout
