@@ -254,8 +254,9 @@ block's TopMetal1 straps, and nothing of the block lies on TopMetal2.
 Power. The block's VDD and VSS straps run upright on TopMetal1, seven pairs 290.12 um apart.
 The chip feeds them as for release 1.0: horizontal TopMetal2 straps 15 um wide, VDD and VSS
 alternating 50 um apart, each joining the block's straps of its own net where they cross
-(``signoff/power_sources_compact.toml`` lists those points). The power on the workload and
-the static drop stand in the closing run's record.
+(``signoff/power_sources_compact.toml`` lists those points). On the workload the block
+draws 11.03 mW at the typical corner (2.30 mW of it in the clock tree), and the static drop
+is 0.23% on VDD and 0.21% on VSS (R20).
 
 Timing views. The chip takes release 1.4's GDS, LEF, the netlists with and without supply
 pins, the SPEF, the Liberty views at the slow, typical and fast corners (each written in a

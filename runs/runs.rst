@@ -37,10 +37,15 @@ r15 ECO 2, loads within limit  ECO, part  57,721    +0.661   0        +0.063    
 r16 release 1.0 rebuilt        sign-off   57,362    +0.667   0        +0.063    0      0        824,331
 r16 release 1.3 ECO 2          sign-off   57,721    +0.661   0        +0.063    0      0        830,135
 r17 release 1.3                sign-off   57,721    +0.661   0        +0.063    0      0        830,135
+r18 release 1.0, side by side  sign-off   57,362    +0.667   0        +0.063    0      0        824,331
+r18 release 1.1, rtl failed    sign-off   57,721    +0.661   0        +0.063    0      0        830,135
+r18 release 1.2, rtl failed    sign-off   59,179    +0.221   0        +0.067    0      0        837,984
+r18 release 1.3, rtl failed    sign-off   57,721    +0.661   0        +0.063    0      0        830,135
 r19 1.4 engine held, cut out   placement  n/a       -3.906   -233.5   -0.59 i   n/a    n/a      n/a
 r19 1.4 engine held, square    placement  n/a       -8.708   -536.5   -0.59 i   n/a    n/a      n/a
 r19 1.4 loop region, 0.72      placement  n/a       +0.094   0        -0.57 i   n/a    n/a      n/a
 r19 1.4 routed                 flow       57,802    +0.51 f  0        +0.05 f   0      n/a      833,826
+r20 1.4 closing, rtl failed    sign-off   57,794    +0.672   0        +0.060    0      0        833,826
 =============================  =========  ========  =======  =======  ========  =====  =======  =========
 
 The grade's rows (r11 to r14) are timed at its period of 7.692 ns, the others at 8.695 ns.
@@ -53,7 +58,8 @@ violations. ``n/a``: the run did not reach
 that stage or did not read that figure. At placement the design of R05 gives WNS +0.30 ns and TNS 0 in
 the flow's own timing with ideal clocks. ``runs/signoff.csv`` holds
 the figures of R05 (``weser_rx``), of R09's ECO (``weser_rx_eco1``), of R13's grade
-(``weser_rx_130``) and of R16's ECO of release 1.3 (``weser_rx_eco2``) that the sign-off
-command compares on later runs; the command wrote it.
+(``weser_rx_130``), of R16's ECO of release 1.3 (``weser_rx_eco2``) and of R20's release
+1.4 (``weser_rx_compact``) that the sign-off command compares on later runs; the command
+wrote it.
 R04 checked the project's own scripts and R06 read the hand-off views of R05's layout, so
 neither adds a row.

@@ -27,6 +27,20 @@ weser_rx_130,setup_slack_ns,0.220985
 weser_rx_130,synth_cells,51848
 weser_rx_130,timed_endpoints,23574
 weser_rx_130,wire_length_um,3.23202e+06
+weser_rx_compact,bench_slot_drain_cycles,1654
+weser_rx_compact,cell_area_um2,833826
+weser_rx_compact,core_area_um2,2.52564e+06
+weser_rx_compact,die_area_um2,2.72734e+06
+weser_rx_compact,excepted_endpoints,5914
+weser_rx_compact,exceptions,10
+weser_rx_compact,hold_slack_ns,0.059921
+weser_rx_compact,max_delays_ns,8.695
+weser_rx_compact,period_ns,8.695
+weser_rx_compact,power_mw,11.0259
+weser_rx_compact,setup_slack_ns,0.671546
+weser_rx_compact,synth_cells,50580
+weser_rx_compact,timed_endpoints,23654
+weser_rx_compact,wire_length_um,3.0029e+06
 weser_rx_eco1,bench_slot_drain_cycles,1654
 weser_rx_eco1,cell_area_um2,830135
 weser_rx_eco1,core_area_um2,3.36656e+06
