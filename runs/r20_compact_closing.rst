@@ -31,8 +31,9 @@ release 1.3's layout, the bench, coverage, mutants, the gate-level run, and the 
 die area within the ceiling among them. The ``rtl`` comparison failed as R18's patched
 levels had, after 6,876 s, which began while R18's three other runs were in their DRC:
 147 registers of each side without a partner and, through them, 181 registers and the six
-slot buffers' ``A_MEN`` reported as different. Run again on this run's build once it had
-ended (``signoff run signoff/weser_rx_compact.toml --only rtl -j 6``, alone), the comparison
+slot buffers' ``A_MEN`` reported as different. Run again on this run's build as it
+was ending (``signoff run signoff/weser_rx_compact.toml --only rtl -j 6``, started while its
+mutant runs finished), the comparison
 passed: ``PASS  rtl  7 of 7 items passed, 513 s``, 744 of 17,002 compare points on random
 cycles.
 So release 1.4 passed every check of the sign-off, but not in one run: it is not signed off
