@@ -213,7 +213,7 @@ signoff:
 base-views: $(VIEW_FILES)
 base-loop-report: $(FLOW)/8_final.odb
 	@$(MAKE) --no-print-directory loop-report LOOP_DESIGN=$(FLOW)/8_final.odb
-signoff-run:
+signoff-run: $(FLOW)/$(TOP).gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)
 
 # every CI step, each counted as passed or failed: the shared inputs first, then the simulations, the layout steps of
@@ -341,7 +341,7 @@ eco-gds: $(ECO)/$(TOP).gds
 # the project's own checks and the sign-off on the ECO's layout
 ECO_SIGNOFF_CONFIG := signoff/weser_rx_eco1.toml
 .PHONY: eco-picture eco-signoff-run eco-scan-sim eco-x-check eco-clock-report eco-loop-report eco-check-floorplan eco-bench
-eco-signoff-run: $(ECO)/design.json
+eco-signoff-run: $(ECO)/design.json $(ECO)/$(TOP).gds $(FLOW)/8_final.odb
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)
 eco-scan-sim: $(ECO)/9_eco.odb
 	@$(MAKE) --no-print-directory scan-sim GATE_NETLIST=$(ECO)/9_eco.v SCAN_NETLIST=$(ECO)/9_eco.v \
@@ -711,7 +711,7 @@ compact-read-views: $(COMPACT_VIEW_FILES) $(ECO2_VIEW_FILES)
 	  --same-order $(ECO2_VIEWS)/$(TOP).lef --corner-spef slow=1.12 typical=1 fast=0.88
 # COMPACT_SIGNOFF_OPTIONS, as --record, go to release 1.4's run alone
 COMPACT_SIGNOFF_OPTIONS ?=
-compact-signoff-run: $(ECO2)/design.json $(COMPACT)/$(TOP).gds
+compact-signoff-run: $(ECO2)/design.json $(COMPACT)/$(TOP).gds $(ECO)/9_eco.odb
 	signoff run $(COMPACT_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) $(COMPACT_SIGNOFF_OPTIONS)
 compact-early: $(ECO2)/design.json $(COMPACT)/5_place.odb
 	signoff run $(COMPACT_SIGNOFF_CONFIG) --early $(COMPACT)/5_place.def --out build/signoff/weser_rx_compact_early
