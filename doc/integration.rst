@@ -238,6 +238,8 @@ Release 1.4
 Release 1.4 is the slice for the chip's second floorplan, which reserves at most 2.78 mm2
 for it. Its function, registers and ``ID`` (0x5752_0003) are release 1.3's, built from the
 same RTL, so firmware and the testbench see no difference; only the layout is new.
+Release 1.4 is commit ``ec569f3``; its release run R22 ended in SIGNOFF PASS, and its views
+are built from that commit with ``make compact-views``.
 
 Outline and abstract. The die is 2,091.36 x 1,304.10 um (2.727 mm2), sized at 70% starting
 utilization (the plan's release 1.4 section). The abstract (``build/compact/views``) has

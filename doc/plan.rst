@@ -1266,6 +1266,20 @@ Three runs of three cores take 9 of the 15 cores and leave the rest to the build
 checks. These are ``SIGNOFF_LEVEL_RUNS`` and ``SIGNOFF_LEVEL_JOBS`` in the Makefile; a
 fourth and fifth level wait for a run to end, so five levels take about two runs' time.
 
+R21 ran ``make signoff`` over all five levels with these settings. The memory held (each
+run's peak 11.3 to 13.1 GiB, at least 9 GiB of the machine free, no swap used) and five
+levels took 17,302 s from the first build to the last own check, but the sign-off's rtl
+check of the patched RTL still failed in three of the four levels that read it (releases
+1.1, 1.2 and 1.4), as it had in R18 with four runs at once and single time-outs, and passed
+in the fourth (release 1.3, after 8,799 s). The runs' folders show the check comparing the
+first reading of the RTL inside the sign-off's main process for an hour or more in each
+whole run, against about 1.5 minutes alone, and giving up on it at no fixed time. Fewer runs
+at once and doubled time-outs are therefore not a remedy: a whole run's outcome on this
+check varies with the run. The settings stay as derived from memory and CPU time; what
+would make every whole run pass the rtl check is not known, and the runs that passed it
+with the patched RTL were those of 12 or 14 cores one after another (R13, R16) and the
+release runs (R14, R17, R22).
+
 Verification
 ------------
 

@@ -46,6 +46,12 @@ r19 1.4 engine held, square    placement  n/a       -8.708   -536.5   -0.59 i   
 r19 1.4 loop region, 0.72      placement  n/a       +0.094   0        -0.57 i   n/a    n/a      n/a
 r19 1.4 routed                 flow       57,802    +0.51 f  0        +0.05 f   0      n/a      833,826
 r20 1.4 closing, rtl failed    sign-off   57,794    +0.672   0        +0.060    0      0        833,826
+r21 1.0, all five levels       sign-off   57,362    +0.667   0        +0.063    0      0        824,331
+r21 1.1, rtl failed            sign-off   57,721    +0.661   0        +0.063    0      0        830,135
+r21 1.2, rtl failed            sign-off   59,179    +0.221   0        +0.067    0      0        837,984
+r21 1.3                        sign-off   57,721    +0.661   0        +0.063    0      0        830,135
+r21 1.4, rtl failed            sign-off   57,794    +0.672   0        +0.060    0      0        833,826
+r22 release 1.4                sign-off   57,794    +0.672   0        +0.060    0      0        833,826
 =============================  =========  ========  =======  =======  ========  =====  =======  =========
 
 The grade's rows (r11 to r14) are timed at its period of 7.692 ns, the others at 8.695 ns.
