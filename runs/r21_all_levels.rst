@@ -111,3 +111,7 @@ and every own check passing. One ``make signoff`` with SIGNOFF PASS for all
 five levels stays open. A next setting would have to make the rtl check's outcome not
 depend on the run: the runs that passed it with the patched RTL were those at 12 or 14 cores
 one after another (R13, R16), the comparisons alone, and release runs, which end sooner.
+
+The five layouts are those of R05, R09, R13, R16 and R20, bit for bit; their pictures are
+``doc/layout.png`` (release 1.1), ``runs/r13_layout.png``, ``runs/r16_layout.png`` and
+``runs/r20_layout.png``.

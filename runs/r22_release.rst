@@ -52,3 +52,5 @@ wire 3,002,896 um), so release 1.4 repeats from a clean checkout. The release ru
 out the kit's extra DRC rules at this size; R20's and R21's whole runs passed them. The rtl
 check passed with the first reading of the RTL, as the comparisons run alone do (R21 says
 how it fails in whole runs).
+
+The layout is R20's, bit for bit, so its picture is ``runs/r20_layout.png``.
