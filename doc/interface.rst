@@ -77,7 +77,7 @@ General registers
 =======  ================  ======  ==============================================================
 offset   name              access  content (reset value)
 =======  ================  ======  ==============================================================
-0x000    ``ID``            RO      0x5752_0003
+0x000    ``ID``            RO      0x5752_0004
 0x004    ``CONFIG``        RO      ``FF_TAPS`` [2:0], number of error records [7:4] (4)
 0x008    ``STATUS``        RO      drain active [0], correlator active [1], drain window
                                    missed [2], ``taps_valid`` [13:8], ``timing_valid``
@@ -93,7 +93,8 @@ offset   name              access  content (reset value)
 
 ``ID`` holds 0x5752 in bits [31:16] and the function's revision in bits [15:0]: 1 for
 release 1.0, 2 for release 1.1 and for release 1.2 (a speed grade of release 1.1's function),
-and 3 for release 1.3. ``ERASED_LAST`` exists from release 1.1; release 1.0 reads zero at its
+3 for release 1.3 and for release 1.4 (release 1.3's function in a compact outline), and 4
+for release 1.5. ``ERASED_LAST`` exists from release 1.1; release 1.0 reads zero at its
 offset. ``STATUS`` bit [2] exists from release 1.3; earlier releases read it as 0.
 
 The slot drain counts cycles from the handshake of the frame's last ``s_axis_tlast`` to the
@@ -128,12 +129,37 @@ of the drain's start. ``STATUS`` bit [2], drain window missed, is 1 exactly whil
   cut drain never updates it.
 * a write that clears it while a long drain still runs leaves it 0 until that drain ends;
   the drain's figure then sets it again, since ``DRAIN_MAX`` takes it.
-* ``DRAIN_MAX`` counts from the handshake of a frame's last ``s_axis_tlast``, and the next
-  such handshake restarts the count, as it has since release 1.0. A drain still running at
-  the next handshake is counted from there, and a drain whose last beat's handshake falls
-  in the same cycle as that handshake leaves a figure of 0. Neither sets the bit unless its
-  counted part passes 2,000 cycles; the second is a known miss of the count, which release
-  1.3 does not change.
+* ``DRAIN_MAX`` counts from the handshake of a frame's last ``s_axis_tlast``. In releases
+  1.0 to 1.4 the next such handshake restarts the count: a drain still running at the next
+  handshake is counted from there, and a drain whose last beat's handshake falls in the
+  same cycle as that handshake leaves a figure of 0. Neither sets the bit unless its counted
+  part passes 2,000 cycles. This is a known miss of the count in those releases; release 1.5
+  mends it (below).
+
+Overtaken drain (release 1.5). A drain is overtaken when an ``s_axis_tlast`` handshake falls
+while it runs: from the first cycle in which ``STATUS`` bit [0] (drain active) reads 1 for
+that drain up to and including the cycle of its last beat's handshake (carrier 5,
+``m_axis_tlast`` high). From release 1.5:
+
+* such a handshake does not restart the count. The count runs on to the end of the
+  overtaken drain, and ``DRAIN_MAX``, ``STATUS`` bit [2] and ``irq`` take the drain's whole
+  figure, the cycles from its own frame's last ``s_axis_tlast`` handshake to its last beat's
+  handshake, at the edge that ends the drain, as for any drain.
+* the restart that the handshake would have made is deferred to that edge. The next
+  drain's figure is then counted as if the next frame's last ``s_axis_tlast`` handshake had
+  fallen in the overtaken drain's last beat's cycle: it is exactly right when the two
+  handshakes fall in the same cycle, and k cycles short when the last beat's handshake came
+  k cycles after the next frame's last ``s_axis_tlast`` handshake.
+* a handshake in the cycle after the last beat's handshake, or later, restarts the count
+  as in every release, and so does one while no drain runs.
+* a drain of 2,000 cycles leaves ``STATUS`` bit [2] clear and one of 2,001 sets it, whether
+  or not it was overtaken.
+* a core reset clears the deferred restart with the count; a write to ``DRAIN_MAX`` does
+  not touch the count or the deferred restart.
+
+Releases 1.0 to 1.4 keep the earlier count. A drain is at least 6,120 cycles long before the
+next frame's last ``s_axis_tlast`` can overtake it at the real input rate (510 samples a frame
+at one sample in 12 cycles), so an overtaken drain is always one that misses the window.
 
 ``irq`` is high while this bit is set, as well as while a valid record has a class whose
 signalling bit is set (below). It rises after the setting edge with the bit, and falls
@@ -145,7 +171,7 @@ Error-record bank
 =======================  =====================  ======  =========================================
 offset                   name                   access  content (reset value)
 =======================  =====================  ======  =========================================
-0x100, 0x104             ``vendor_n_imp_id``    RO      low 0x5752_0003 (as ``ID``), high 0
+0x100, 0x104             ``vendor_n_imp_id``    RO      low 0x5752_0004 (as ``ID``), high 0
 0x108, 0x10C             ``bank_info``          RO      records [7:0] (4), layout version [15:8] (1)
 0x110, 0x114             ``valid_summary``      RO      record ``i`` valid in bit ``i`` (0)
 0x140 + 64i, +4          ``control_i``          RW      see below (0x0000_000D)
@@ -207,6 +233,21 @@ read of ``STATUS`` in the setting cycle of bit [2]     (release 1.3) the read re
 core reset during a drain past 2,000 cycles            (release 1.3) ``STATUS`` bit [2] and ``irq``
                                                        read 0 from the reset on, and the cut drain
                                                        never sets the bit
+``s_axis_tlast`` handshake while a drain runs, up to   (release 1.5) the drain's whole figure is
+and including its last beat's handshake                taken at its end; the count restarts at
+                                                       that edge, so the next figure is k cycles
+                                                       short for a last beat k cycles after the
+                                                       handshake
+``s_axis_tlast`` handshake in the cycle after a        the count restarts from that handshake, as
+drain's last beat                                      in every release
+write to ``DRAIN_MAX`` at the edge that ends an        (release 1.5) the clear is applied first,
+overtaken drain, or one cycle later                    then the drain's whole figure; a write one
+                                                       cycle later clears it; the next drain's
+                                                       count is not touched
+core reset at the edge that ends an overtaken drain,   (release 1.5) ``DRAIN_MAX``, ``STATUS`` bit
+or one cycle later                                     [2] and the deferred restart clear; the next
+                                                       drain is counted from the next frame's last
+                                                       ``s_axis_tlast`` handshake after the reset
 write to ``LOST`` as an event is lost                  the clear is applied first, then the count
 read of ``ERASED_LAST`` in the cycle of its update     the read returns the value before the
                                                        update; at the APB port a read that
