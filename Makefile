@@ -185,8 +185,7 @@ bench:
 early: $(FLOW)/5_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/5_place.def --out build/signoff/weser_rx_early
 
-# sign-off: release 1.0's layout, release 1.1's ECO on it, release 1.2's grade, release 1.3's ECO on release 1.1 and release 1.4,
-# each level to GDS and views, then the sign-off command and the project's own checks on its final design
+# sign-off: every level to GDS and views, then the sign-off command and the project's own checks on its final design
 # the levels run side by side (scripts/run_levels.sh): each level's sign-off run starts once its own layout and views
 # are built, with SIGNOFF_LEVEL_JOBS cores, and its own checks follow it; the plan derives the number of cores
 # a level is NAME|AFTER|BUILD STEPS|RUN STEP|CHECK STEPS, AFTER being the level whose layout its build reads
@@ -194,10 +193,10 @@ early: $(FLOW)/5_place.odb
 SIGNOFF_OPTIONS ?=
 # the sign-off's cores, which change no figure, while the layout's thread count stays pinned
 SIGNOFF_JOBS ?= $(THREADS)
-# three runs at once, three cores each, from the runs' peak memory and CPU time (the plan's section on the sign-off of
-# every level)
-SIGNOFF_LEVEL_RUNS ?= 3
-SIGNOFF_LEVEL_JOBS ?= 3
+# two runs at once, seven cores each: a run's four DRC decks and its LVS leave two slots to the rest of the run, and two
+# runs at their peak take 33 GiB (the plan's section on the sign-off of every level)
+SIGNOFF_LEVEL_RUNS ?= 2
+SIGNOFF_LEVEL_JOBS ?= 7
 LEVEL_weser_rx := weser_rx||gds base-views read-views|signoff-run|scan-sim x-check clock-report base-loop-report \
   check-floorplan
 LEVEL_weser_rx_eco1 := weser_rx_eco1|weser_rx|eco-gds eco-views eco-read-views|eco-signoff-run|eco-scan-sim eco-x-check \
@@ -206,10 +205,23 @@ LEVEL_weser_rx_130 := weser_rx_130|weser_rx_eco1|g130-gds g130-views g130-read-v
   g130-scan-sim g130-x-check g130-clock-report g130-loop-report g130-check-floorplan
 LEVEL_weser_rx_eco2 := weser_rx_eco2|weser_rx_eco1|eco2-gds eco2-views eco2-read-views|eco2-signoff-run|eco2-masks \
   eco2-scan-sim eco2-x-check eco2-clock-report eco2-loop-report eco2-check-floorplan
-SIGNOFF_LEVELS ?= weser_rx weser_rx_eco1 weser_rx_130 weser_rx_eco2 weser_rx_compact
-.PHONY: signoff signoff-run base-views base-loop-report
+# the levels come in families, each a call of its own that builds every database its levels read: release 1.0 with
+# its ECOs, the compact derivative with its ECO, and the grade; FAMILY names one, and without it they run in turn
+FAMILY_base := weser_rx weser_rx_eco1 weser_rx_eco2
+FAMILY_compact := weser_rx_compact weser_rx_compact_eco1
+FAMILY_grade := weser_rx_130
+SIGNOFF_FAMILIES := base compact grade
+FAMILY ?=
+.PHONY: signoff signoff-family signoff-run base-views base-loop-report
 signoff:
-	@scripts/run_levels.sh $(SIGNOFF_LEVEL_RUNS) $(SIGNOFF_LEVEL_JOBS) $(foreach level,$(SIGNOFF_LEVELS),"$(strip $(LEVEL_$(level)))")
+	@test -z "$(FAMILY)" || test -n "$(FAMILY_$(FAMILY))" || { echo "no family $(FAMILY): give one of $(SIGNOFF_FAMILIES)"; exit 1; }
+	@failed=0; for family in $(or $(FAMILY),$(SIGNOFF_FAMILIES)); do \
+	  echo "family $$family"; \
+	  $(MAKE) --no-print-directory signoff-family SIGNOFF_FAMILY=$$family || failed=$$((failed + 1)); \
+	done; [ $$failed -eq 0 ]
+signoff-family:
+	@LEVELS_OUT=build/levels/$(SIGNOFF_FAMILY) scripts/run_levels.sh $(SIGNOFF_LEVEL_RUNS) $(SIGNOFF_LEVEL_JOBS) \
+	  $(foreach level,$(FAMILY_$(SIGNOFF_FAMILY)),"$(strip $(LEVEL_$(level)))")
 base-views: $(VIEW_FILES)
 base-loop-report: $(FLOW)/8_final.odb
 	@$(MAKE) --no-print-directory loop-report LOOP_DESIGN=$(FLOW)/8_final.odb

@@ -1255,30 +1255,63 @@ peak memory of a run            11.97 to 13.83 GiB, in the DRC, with three decks
 memory of the machine           47 GiB, 46 GiB free before the runs, no swap
 ==============================  ===================================================
 
-Runs at once: three. Three runs at their peak need 41.5 GiB and leave 4.5 GiB of the free
-memory for the layouts and own checks that run beside them (a router session took at most
-1 GiB); four would need 55.3 GiB. Every configuration sets ``patience = 2``, which doubles
-each tool's time-out, for the slower steps of runs that share the machine.
+Runs at once and cores, as first set: three runs of three cores, from R18's peaks (three
+runs need 41.5 GiB) and CPU time (2.7 to 2.9 cores on average). R21 ran ``make signoff``
+over all five levels so: the memory held (peaks of 11.3 to 13.1 GiB, at least 9 GiB free),
+but the sign-off's rtl check of the patched RTL failed in three of the four levels that
+read it (releases 1.1, 1.2 and 1.4), as in R18, and passed in the fourth (release 1.3).
 
-Cores: three each. A run used 2.7 to 2.9 cores on average, its longest parts run on one core each (the RTL comparison, each DRC deck), and each core
-more lets one more DRC deck of about 2.5 GiB run at once, which the memory does not hold.
-Three runs of three cores take 9 of the 15 cores and leave the rest to the builds and own
-checks. These are ``SIGNOFF_LEVEL_RUNS`` and ``SIGNOFF_LEVEL_JOBS`` in the Makefile; a
-fourth and fifth level wait for a run to end, so five levels take about two runs' time.
+Why the rtl check failed in whole runs (R23). The check pairs the registers of the RTL and
+of the routed netlist by name, and searches for partners of the rest by simulation and
+proof, for at most 30 minutes of wall time, which ``patience`` does not multiply. Each of
+the search's solver calls waits for one of the run's ``-j`` slots. In a whole run at
+``-j 3`` the slots are held by the DRC decks (up to four at once, the longest about 55
+minutes), by LVS and by the bench's and mutants' simulations, so the search can spend its
+time waiting: the first reading's comparison took an hour or more in every whole run, against
+about 1.5 minutes alone. In the failing runs the check then read the RTL a second time,
+optimised, and in that reading the two unpacked arrays ``u_mf.count`` and ``u_corr.token`` are named bit by bit over
+the whole array, where the netlist names them by element and bit: 147 registers of each side
+without a partner, reported as different with all they feed. The design gives the reader
+the same description, sources and order at every level, and the netlists keep the arrays'
+names, so nothing in the project makes those registers unpaired in the first reading. R23
+records the comparison.
 
-R21 ran ``make signoff`` over all five levels with these settings. The memory held (each
-run's peak 11.3 to 13.1 GiB, at least 9 GiB of the machine free, no swap used) and five
-levels took 17,302 s from the first build to the last own check, but the sign-off's rtl
-check of the patched RTL still failed in three of the four levels that read it (releases
-1.1, 1.2 and 1.4), as it had in R18 with four runs at once and single time-outs, and passed
-in the fourth (release 1.3, after 8,799 s). The runs' folders show the check comparing the
-first reading of the RTL inside the sign-off's main process for an hour or more in each
-whole run, against about 1.5 minutes alone, and giving up on it at no fixed time. Fewer runs
-at once and doubled time-outs are therefore not a remedy: a whole run's outcome on this
-check varies with the run. The settings stay as derived from memory and CPU time; what
-would make every whole run pass the rtl check is not known, and the runs that passed it
-with the patched RTL were those of 12 or 14 cores one after another (R13, R16) and the
-release runs (R14, R17, R22).
+Slots of a run. A run must hold its DRC decks (at most four at once), its LVS and at least
+one slot more, so that a solver call never waits for a deck: five slots are held for up to
+an hour, and seven leave two to the simulations and the rtl check's search. More slots do
+not raise the peak memory, since the decks are at most four.
+
+Runs at once. A run's peak is its main process (5 to 6.5 GiB) and four decks of about 2.5
+GiB, 16.5 GiB in all. Two runs take 33 GiB of the machine's 47 GiB and leave 14 GiB to the
+builds and own checks beside them (a router session took at most 1 GiB); three would need
+49.5 GiB. Two runs of seven slots take 14 of the 15 cores.
+
+==========================  =======  ==============================================
+setting                     value    derivation
+==========================  =======  ==============================================
+``SIGNOFF_LEVEL_JOBS``      7        four DRC decks, LVS and two slots more
+``SIGNOFF_LEVEL_RUNS``      2        2 x 16.5 GiB of 47 GiB; 2 x 7 of 15 cores
+``patience``                2        kept from R18; it does not reach the search
+==========================  =======  ==============================================
+
+Families. A whole run takes about two hours and up to 16.5 GiB, so six levels, at two at
+once, do not fit one call of about five hours. ``make signoff`` therefore takes the levels
+in families, each a call of its own from a clean checkout that builds every database its
+levels read:
+
+=========  ==================================================  ==============================
+family     levels                                              call
+=========  ==================================================  ==============================
+base       ``weser_rx``, ``weser_rx_eco1``, ``weser_rx_eco2``  ``make signoff FAMILY=base``
+compact    ``weser_rx_compact``, ``weser_rx_compact_eco1``     ``make signoff FAMILY=compact``
+grade      ``weser_rx_130``                                    ``make signoff FAMILY=grade``
+=========  ==================================================  ==============================
+
+``make signoff`` without ``FAMILY`` runs the three in turn. The base family builds three
+layouts and runs two levels at once and then the third, about four hours of runs after the
+builds; the compact family builds release 1.0's and 1.1's layouts, which release 1.4's
+frozen start reads, and runs its two levels at once; the grade family builds release 1.1's
+layout before its own.
 
 Verification
 ------------
