@@ -779,6 +779,39 @@ $(COMPACT)/$(TOP)_congestion.png: $(COMPACT)/7_route.odb scripts/layout_picture.
 	  > $(COMPACT)/congestion_map.log 2>&1 || { tail -20 $(COMPACT)/congestion_map.log; exit 1; }
 	@cat $(COMPACT)/congestion_map.log
 
+# release 1.5, the overtaken drain's figure as a metal-only ECO of release 1.4 on its spare cells
+# the patches of releases 1.1, 1.3 and 1.5 applied in turn to a copy of the tree
+COMPACT_ECO := build/compact_eco1
+COMPACT_ECO_SRC := $(COMPACT_ECO)/src
+COMPACT_ECO_PATCHES := $(sort $(wildcard eco/overtaken_drain_*.patch))
+COMPACT_ECO_RTL_FILES := $(addprefix $(COMPACT_ECO_SRC)/,$(RTL_FILES))
+$(COMPACT_ECO)/src.stamp: FORCE
+	$(call stamp,$(ECO_PATCHES) $(ECO2_PATCHES) $(COMPACT_ECO_PATCHES) $(ECO_TREE),)
+$(COMPACT_ECO)/src.done: $(COMPACT_ECO)/src.stamp
+	$(call patched_copy,$(COMPACT_ECO_SRC),$(ECO_PATCHES) $(ECO2_PATCHES) $(COMPACT_ECO_PATCHES))
+	touch $@
+$(COMPACT_ECO)/design.json: $(COMPACT_ECO)/src.done scripts/eco_design.py
+	python3 scripts/eco_design.py design.json $(COMPACT_ECO_SRC) --output $@
+.PHONY: compact-eco-src
+compact-eco-src: $(COMPACT_ECO)/design.json
+
+# the patched RTL through the same synthesis as release 1.3, for the proof of the RTL against a netlist
+$(COMPACT_ECO)/synth.stamp: $(COMPACT_ECO)/src.done FORCE
+	$(call stamp,$(COMPACT_ECO_RTL_FILES) $(SYNTH_SCRIPT) $(CONSTRAINTS),$(TOP) $(RTL_INCLUDES) $(PARAMETERS) $(SYNTH_VERSION))
+$(COMPACT_ECO)/synth/$(TOP).v: RTL_FILES := $(COMPACT_ECO_RTL_FILES)
+$(COMPACT_ECO)/synth/$(TOP).v: $(COMPACT_ECO)/synth.stamp
+	$(call synthesize,$(COMPACT_ECO)/synth,constraints/func.sdc)
+.PHONY: compact-eco-synth compact-eco-equiv-synth
+compact-eco-synth: $(COMPACT_ECO)/synth/$(TOP).v
+compact-eco-equiv-synth: RTL_FILES := $(COMPACT_ECO_RTL_FILES)
+compact-eco-equiv-synth: EQUIV_STAGES := $(COMPACT_ECO)/synth/stages
+compact-eco-equiv-synth: $(COMPACT_ECO)/synth/$(TOP).v
+	@$(call equivalence,$(COMPACT_ECO)/synth/$(TOP).v,$(COMPACT_ECO)/equiv/synth)
+
+# release 1.5's tests
+
+# release 1.5's layout
+
 # CI's first step, after every folder that it names is defined
 .PHONY: ci-first
 ci-first: ci-sources $(FLOW)/4_pdn.odb $(ECO2)/synth/$(TOP).v

@@ -1224,6 +1224,79 @@ metal-only fix changes no clock net. The chains take them by place, and they end
 since their data comes from no register. What they cost is measured against the same layout
 without them (``make compact-spare-cost``, R19).
 
+Release 1.5
+-----------
+
+Release 1.5 mends the figure of an overtaken drain (design review I2) and raises the
+revision in ``ID`` and ``vendor_n_imp_id`` to 4, as ``doc/interface.rst`` specifies. It is a
+metal-only ECO of release 1.4's routed database on release 1.4's spare cells, built in
+``build/compact_eco1`` as the level ``weser_rx_compact_eco1``. Its RTL is release 1.0's with
+the patches of releases 1.1, 1.3 and 1.5 (``eco/overtaken_drain_rtl.patch``). Releases 1.0
+to 1.4 stay as they are.
+
+Logic. The drain counter in ``regs`` restarts at ``tlast_seen``, the combinational
+``s_axis_tlast`` handshake of the matched filter, and reads 0 in the next cycle. The last
+beat's handshake is registered in the demapper (``last_accepted_q``), so ``frame_end``
+(``burst_done[5]``) is high in the cycle after it, and ``DRAIN_MAX`` takes the count at the
+end of that cycle. A drain whose own handshake fell in cycle T and whose last beat was taken
+in cycle L thus leaves L - T. The change defers a handshake that meets a running drain to
+that drain's ``frame_end``.
+
+::
+
+   drain_running    = drain_active & ~last_done_q              (eq_sequencer)
+   drain_open       = drain_running & ~frame_end
+   count_restart    = tlast_seen & ~drain_open | frame_end & restart_deferred
+   restart_deferred <= tlast_seen & drain_open | restart_deferred & ~frame_end
+   drain_count      <= count_restart ? {31'b0, ~tlast_seen} : drain_count + 1 (saturating)
+   drain_long       <= ~count_restart & (drain_long | drain_count[10:0] == 2000)
+
+``drain_open`` must be 1 from the first cycle in which ``drain_active`` reads 1 through the
+last beat's cycle L, and 0 from the ``frame_end`` cycle on. ``drain_active``
+(``state_q != IDLE``) rises at the edge that ends the ``drain_start`` cycle and is 1 in the
+``frame_end`` cycle (the assertion on ``burst_done`` in ``eq``), but it can stay 1 after
+``frame_end``. When the last beat is taken during carrier 5's writeback, ``frame_end`` comes
+before the sequencer reaches ``FINISH``, ``last_done_q`` keeps it, and the sequencer reaches
+``IDLE`` only after the rest of the writeback and one ``FINISH`` cycle. A handshake in those
+cycles must restart the count at once, so ``drain_active`` alone is not enough.
+``last_done_q`` rises at the edge that ends the ``frame_end`` cycle and falls at the
+``drain_start`` edge of the next drain (its clock gate opens with ``drain_start``, and
+``state_q`` is then ``IDLE``), so ``drain_running`` is 1 exactly from the first active cycle
+through the ``frame_end`` cycle. It is a decode of the sequencer's flops ``state_q`` and
+``last_done_q``, and ``frame_end`` is a decode of the demapper's flops ``last_accepted_q``
+and ``last_carrier_q``, so ``m_axis_tready`` does not reach the new logic.
+``drain_running`` is the only new wire between the units, from ``eq_sequencer`` through
+``eq`` and ``weser_rx`` to ``regs``.
+
+One flop is added: ``restart_deferred`` in ``regs``, on the free ``clk`` with the core reset
+``rst_n`` like the counter beside it. It is set by a handshake while ``drain_open`` is 1 and
+cleared at ``frame_end``, when ``count_restart`` applies the deferred restart. That restart
+comes one cycle after L, so it loads 1, and the count reads 1 in the cycle after
+``frame_end``, as if a handshake in cycle L had restarted it. The next drain's figure is
+therefore exact when the next frame's handshake fell in cycle L and k cycles short when it
+fell k cycles before L. Several handshakes in one drain set the same flag and give one
+restart at its ``frame_end``. A handshake in the ``frame_end`` cycle finds ``drain_open`` at
+0 and restarts the count normally (0 in the next cycle), whether or not a restart is
+deferred, and so does one in any later cycle.
+
+The deferred restart joins the root of the counter's existing restart net, since
+``count_restart`` takes the place of ``tlast_seen`` for every bit. Bits 1 to 31 still load 0
+on a restart, so their logic is unchanged. Bit 0 loads ``~tlast_seen``. A restart with a
+handshake in its cycle loads 0, including one in the ``frame_end`` cycle of an overtaken
+drain, and the deferred restart alone loads 1. Only bit 0 gains a gate.
+
+``drain_long`` clears with ``count_restart``. Every restart loads 0 or 1 and clears it, so
+the assertion ``drain_long_follows_count`` holds as in release 1.3. ``DRAIN_MAX``,
+``drain_missed`` and ``irq`` are unchanged, and they take the whole figure because the count
+is no longer restarted under a running drain. A new assertion,
+``restart_deferred_within_drain``, requires ``drain_running`` whenever ``restart_deferred``
+is set. The flag is set only before its drain's ``frame_end`` and cleared at it, and the
+assertion fails if it ever carries a restart past the drain that deferred it.
+
+The patched RTL synthesizes to 4,912 flops against release 1.3's 4,911; the new one is
+``u_regs.restart_deferred``. ``make compact-eco-equiv-synth`` proves the patched RTL equal
+to its synthesized netlist.
+
 Sign-off of every level
 -----------------------
 
