@@ -9,7 +9,8 @@ constraints, flow scripts, floorplan, power grid, equivalence setup, RTL clockin
 records) after run R03, G1 to G3 from a review of release 1.0 after run R07, which
 rebuilt it once more from a clean checkout, H1 and H2 from a review of release 1.1 after
 run R10, I1 to I5 from the work on release 1.3 up to its closing run, and C1 and C2 from a
-review of the plan of release 1.4, the compact derivative. Run names refer to the testbench runs listed in
+review of the plan of release 1.4, the compact derivative, and K1 to K4 with one checked
+non-fault from a review of release 1.5's plan and of the sign-off of every level. Run names refer to the testbench runs listed in
 ``tb/README.rst`` and to the project's own scripts.
 
 .. list-table::
@@ -256,9 +257,12 @@ review of the plan of release 1.4, the compact derivative. Run names refer to th
      - medium
      - Not changed: the bit follows ``DRAIN_MAX``, and changing ``DRAIN_MAX``'s counting
        would take more than release 1.1's spares hold and change release 1.0's register.
-       The interface and the integration notes state the behaviour; it stays a listed miss.
+       The interface and the integration notes state the behaviour; it stays a listed miss
+       in releases 1.0 to 1.4. Release 1.5 mends it on release 1.4's spares by deferring
+       the restart to the drain's end (K1, K3), pending its sign-off.
      - ``make eco2-unit``: the drain-window unit test counts the failing checks of that
-       case apart (634) and prints them as the listed miss (CI).
+       case apart (634) and prints them as the listed miss (CI). Release 1.5: ``make
+       compact-eco-unit``, not run yet.
    * - I3
      - Release 1.1's err_bank unit testbench left the new inputs of ``regs`` unconnected,
        and no unit test covered a drain that starts in the cycle in which the previous one
@@ -316,3 +320,73 @@ review of the plan of release 1.4, the compact derivative. Run names refer to th
      - The scan shift run through every chain of release 1.4 (``make compact-scan-sim``),
        which failed on chain 6 when one spare flop's reset was tied low in a copy of the
        routed netlist (R19).
+   * - K1
+     - The first fix deferred the restart only when the next frame's last ``s_axis_tlast``
+       and the last beat of the running drain were accepted in the same cycle. With the last
+       beat one cycle or more later, under ``m_axis_tready`` back-pressure, ``tlast_seen``
+       still restarted the count, so ``DRAIN_MAX`` kept its older figure and ``STATUS`` bit 2
+       stayed clear for a drain of at least 6,120 cycles.
+     - high
+     - The restart is deferred whenever ``tlast_seen`` meets a running drain, up to and
+       including the cycle of its last beat; the count restarts at 1 after ``frame_end``. The
+       interface states that the next drain's figure is then k cycles short for a last beat k
+       cycles after the handshake.
+     - The drain-window unit test of release 1.5 with the last beat 0, 1 and 2 cycles after
+       the next frame's last ``s_axis_tlast`` and a long overtake, each with the next drain's
+       figure (``make compact-eco-unit``), its wrong copies (``make compact-eco-unit-wrong``)
+       and the bench (``make compact-eco-bench``): not run yet.
+   * - K2
+     - A whole sign-off run takes about two hours and up to 16.5 GiB with four DRC decks of
+       about 2.5 GiB beside a main process of 5 to 6.5 GiB. Six levels at once would need
+       about 99 GiB of the machine's 47 GiB. Three at once fit the memory only with three
+       cores each, the setting under which the rtl check failed in R21, and two at once take
+       three waves, about six hours.
+     - high
+     - ``make signoff`` takes the levels in families: release 1.0 with its ECOs
+       (``weser_rx``, ``weser_rx_eco1``, ``weser_rx_eco2``), the compact derivative with its
+       ECO (``weser_rx_compact``, ``weser_rx_compact_eco1``) and the grade
+       (``weser_rx_130``). Each family is a call from a clean checkout that builds every
+       database its levels read and ends within about five hours.
+     - The sign-off families in the Makefile (``make signoff FAMILY=base``, ``compact``,
+       ``grade``); the plan's section on the sign-off of every level. One call of each family
+       from a clean checkout, with its memory and time: not run yet.
+   * - K3
+     - The first spare estimate (one flop and about six gates) left out the ``ID`` change,
+       which alters three bits of the read data, and a new restart net that would reach all
+       32 bits of ``drain_count`` with a gate on each and buffers under the kit's fanout limit
+       of 8: it was short by ten gates or more. Taking the last beat's acceptance
+       combinationally would also put ``m_axis_tready``, with 3.63 ns inside the block, in
+       front of the counter's restart.
+     - medium
+     - The deferred restart joins the root of the existing restart net (``count_restart``),
+       so only bit 0 of the count takes an extra gate, since the restart at the drain's end
+       loads 1. Whether a drain runs comes from registers (``drain_running``, from the
+       sequencer's state and its registered last beat), so ``m_axis_tready`` does not reach
+       the new logic. The mapping before the first run counts the ``ID`` gates and the fanout
+       of every touched net.
+     - The logic and the mapping table of the plan's release 1.5 section (``make
+       compact-eco-map``), the proofs ``make compact-eco-equiv-synth`` and ``make
+       compact-eco-equiv-final``, the sign-off's electrical check and the worst paths through
+       the new gates in release 1.5's run record: not run yet.
+   * - K4
+     - The register of the deferred restart lies on a spare flop named at release 1.4's
+       placement, so the sign-off's rtl check cannot pair it by name and relies on its
+       search, which failed under load in R18, R20 and R21.
+     - medium
+     - The rtl check's report for release 1.5 shows which registers stay unpaired. The used
+       spare instance is renamed only if the frozen comparison still shows no cell added,
+       removed or moved, and otherwise the register is listed.
+     - Release 1.5's sign-off run record (``signoff run signoff/weser_rx_compact_eco1.toml
+       --only rtl`` and the whole run): not run yet.
+   * - K, checked
+     - Not a fault. ``drain_long`` was read as lagging the count by a cycle at drains of
+       2,000 and 2,001 cycles. It is loaded from the count reaching 2,000 one cycle ahead,
+       so at the drain's end ``drain_long`` and ``DRAIN_MAX`` take the same figure.
+     - none
+     - None needed. The ECO must keep ``drain_long == (drain_count > 2000)`` true in every
+       cycle, which is why ``drain_long`` clears with the deferred restart
+       (``count_restart``) and not with ``tlast_seen``.
+     - The assertion ``drain_long_follows_count`` in the patched ``regs`` (every bench and
+       unit run); the drain-window unit test (``make compact-eco-unit``) and the bench
+       (``make compact-eco-bench``) at 2,000 and 2,001 cycles, with and without an
+       overtake: not run yet.

@@ -1162,6 +1162,26 @@ the paths ran back and forth across the column. With the density alone the engin
 the column round the square and the west part of the gap, as planned, and the worst path
 at placement was +0.09 ns. Release 1.4 therefore holds the loop and ring registers alone.
 
+The square is empty at its centre in release 1.4's layout picture (R20,
+``runs/r20_layout.png``). It is sized for its registers at 50% (37,308 um2 of cells in 273 x
+273 um), while global placement spreads a region's cells only down to its target density
+(``build/compact/5_place.log``: the engine region at 50.000% utilization, target density
+0.7200). No other logic cell is placed in the square, and the cells that feed the registers and
+that they feed stand outside it, so the registers gather along its sides. Counted from
+``build/compact/5_place.def`` with the cell sizes of the kit's LEF, the square holds 664
+cells, the 586 registers and 78 buffers and inverters that repair put in the region, which
+take 37,877 um2 or 51% of its 74,615 um2. They fill 73% of the 20 um band inside its edge,
+32% of the band from 60 to 80 um in and 1.4% of the central 73 um square, which holds an
+empty square 57 um wide. The 2,178 other cells on their signal nets (nets of 60 cells or
+fewer) all stand outside the square, half of them within 33 um of its edge. R20's routed DEF
+holds the same cells within two, with fill cells, which the picture leaves out, in the empty
+part. A square sized by the same rule at the placement density of 0.72 would be 228 um wide
+and 22,800 um2 smaller, area that the engine's other cells round it could use, and it would
+bound the registers' spans at 228 um, against 258 x 242 um (loop) and 273 x 268 um (ring) in
+R20. No layout with a smaller square has been run, so its effect on the ring's slack is not
+known. The ring's worst path already reaches outside the square (232 x 367 um at R19's
+placement), and the present square met every limit of the loop report.
+
 Checks on the spans (``make compact-loop-placed``, ``make compact-loop-report``). The loop
 report holds, for release 1.4, the decision loop's and the LMS ring's slack at or above 0
 and the widest span of each set's registers and of its worst path's cells within 370 um,
