@@ -238,14 +238,15 @@ CI_SIMULATION ?= test-model test-unit bench bench-sizes eco-bench eco-unit eco2-
 CI_LAYOUT ?= place check-floorplan loop-report equiv early eco-equiv-synth g130-equiv-synth g130-place g130-check-placed \
   g130-loop-placed g130-early eco2-early eco2-equiv-final
 CI_COMPACT ?= eco2-bench eco2-equiv-synth compact-place compact-check-placed compact-loop-placed compact-early
-CI_STEPS ?= eco-src eco2-src $(CI_SIMULATION) $(CI_LAYOUT) $(CI_COMPACT)
+CI_RELEASE15 ?= compact-eco-equiv-synth
+CI_STEPS ?= eco-src eco2-src compact-eco-src $(CI_SIMULATION) $(CI_LAYOUT) $(CI_COMPACT) $(CI_RELEASE15)
 ci:
-	@scripts/run_lanes.sh "$(CI_FIRST)" "$(CI_SIMULATION)" "$(CI_LAYOUT)" "$(CI_COMPACT)"
+	@scripts/run_lanes.sh "$(CI_FIRST)" "$(CI_SIMULATION)" "$(CI_LAYOUT)" "$(CI_COMPACT)" "$(CI_RELEASE15)"
 # the same steps one after another
 ci-serial:
 	@scripts/run_steps.sh $(CI_STEPS)
 # both patched copies, side by side
-ci-sources: eco-src eco2-src
+ci-sources: eco-src eco2-src compact-eco-src
 
 
 clean:
