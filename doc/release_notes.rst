@@ -338,6 +338,9 @@ Its sign-off level is ``weser_rx_compact_eco1``.
 item                            release 1.5
 ==============================  ==========================================================
 commit                          pending
+patched RTL against synthesis   EQUIVALENT (``make compact-eco-equiv-synth``), 4,912 flops
+unit and bench tests            not written yet
+mapping onto the spares         not derived yet
 sign-off runs                   not run yet
 spare gates and flops used      not run yet
 nets rerouted                   not run yet
@@ -345,6 +348,22 @@ worst setup and hold            not run yet
 new paths, setup and hold       not run yet
 rtl check, unpaired registers   not run yet
 ==============================  ==========================================================
+
+What exists of release 1.5 is the specification, the RTL patch, its synthesis with the
+proof of the patched RTL against it (also a CI step), and the sign-off configuration
+``signoff/weser_rx_compact_eco1.toml``. Its ``[frozen]`` table keeps release 1.4's base
+layers, ports, pins, pin order, outline, placement and clock tree with no exception, and its
+goals hold cells added, removed, moved and resized at 0. The bound on rerouted nets is not
+set, since it follows from the mapping, which is not derived yet. The unit-test and bench
+patches, the wrong copies, the mapping table, the ECO's stages, views, masks comparison,
+picture and every run of release 1.5 are not written or run. Of the targets in the
+README's column for release 1.5, only ``compact-eco-src``, ``compact-eco-synth`` and
+``compact-eco-equiv-synth`` exist.
+
+On a new machine on 2026-12-22, ``make eco-gds compact-gds`` from the committed files
+rebuilt the routed DEFs of releases 1.0, 1.1 and 1.4 bit for bit (sha256 beginning
+``ecc260c12e671109``, ``b8127185f905e976`` and ``1865d00cc8095c7e``), so release 1.5's ECO
+starts from the database that R22 signed off.
 
 Sign-off of every level
 -----------------------
