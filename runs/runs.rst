@@ -52,6 +52,7 @@ r21 1.2, rtl failed            sign-off   59,179    +0.221   0        +0.067    
 r21 1.3                        sign-off   57,721    +0.661   0        +0.063    0      0        830,135
 r21 1.4, rtl failed            sign-off   57,794    +0.672   0        +0.060    0      0        833,826
 r22 release 1.4                sign-off   57,794    +0.672   0        +0.060    0      0        833,826
+r24 grade family, clean       sign-off   59,179    +0.221   0        +0.067    0      0        837,984
 =============================  =========  ========  =======  =======  ========  =====  =======  =========
 
 The grade's rows (r11 to r14) are timed at its period of 7.692 ns, the others at 8.695 ns.
