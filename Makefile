@@ -812,6 +812,127 @@ compact-eco-equiv-synth: $(COMPACT_ECO)/synth/$(TOP).v
 # release 1.5's tests
 
 # release 1.5's layout
+# the changed cones are mapped onto release 1.4's spare set, whose flops already stand on the core clock's tree, a
+# core reset and the chains, so that a used flop takes only its D pin; the nets whose pins change are routed again
+COMPACT_ECO_MAP := $(COMPACT_ECO)/map
+COMPACT_ECO_SIGNOFF_CONFIG := signoff/weser_rx_compact_eco1.toml
+COMPACT_ECO_STAGE_FILES := $(FLOW_COMMON) $(COMPACT_SETTINGS)
+# the spare flop that takes restart_deferred must have the drain counter's core reset source
+COMPACT_ECO_RESET_AS := u_regs\.drain_count\[
+$(COMPACT_ECO_MAP)/cones.stamp: $(COMPACT_ECO)/synth/$(TOP).v $(COMPACT)/8_final.odb FORCE
+	$(call stamp,$(COMPACT)/8_final.v $(COMPACT)/8_final.def $(COMPACT_ECO)/synth/$(TOP).v scripts/compact_eco_map.py \
+	  scripts/eco2_map.py scripts/eco_cones.py,$(SYNTH_VERSION))
+$(COMPACT_ECO_MAP)/cones.v: $(COMPACT_ECO_MAP)/cones.stamp
+	$(call netlist_json,$(COMPACT)/8_final.v,$(COMPACT_ECO_MAP)/released.json)
+	$(call netlist_json,$(COMPACT_ECO)/synth/$(TOP).v,$(COMPACT_ECO_MAP)/patched.json)
+	python3 scripts/compact_eco_map.py cones $(COMPACT_ECO_MAP)/released.json $(COMPACT_ECO_MAP)/patched.json \
+	  $(COMPACT)/8_final.def --verilog $@ --description $(COMPACT_ECO_MAP)/cones.json > $(COMPACT_ECO_MAP)/cones.log 2>&1 \
+	  || { tail -20 $(COMPACT_ECO_MAP)/cones.log; exit 1; }
+	@grep -v ': input ' $(COMPACT_ECO_MAP)/cones.log
+$(COMPACT_ECO_MAP)/map.tcl: $(COMPACT_ECO_MAP)/cones.v
+	$(call synthesize_cells,compact_eco_cones,$(ECO2_SPARE_CELLS),$<,$(COMPACT_ECO_MAP)/cones_mapped.v)
+	$(call netlist_json,$(COMPACT_ECO_MAP)/cones_mapped.v,$(COMPACT_ECO_MAP)/cones_mapped.json,compact_eco_cones)
+	python3 scripts/compact_eco_map.py map $(COMPACT_ECO_MAP)/cones.json $(COMPACT_ECO_MAP)/cones_mapped.json \
+	  $(COMPACT_ECO_MAP)/released.json $(COMPACT_ECO_MAP)/patched.json $(COMPACT)/8_final.def \
+	  --reset-as '$(COMPACT_ECO_RESET_AS)' --tcl $@ --table $(COMPACT_ECO_MAP)/map.rst > $(COMPACT_ECO_MAP)/map.log 2>&1 \
+	  || { tail -20 $(COMPACT_ECO_MAP)/map.log; exit 1; }
+	@cat $(COMPACT_ECO_MAP)/map.log
+$(COMPACT_ECO)/9a_edit.stamp: $(COMPACT_ECO_MAP)/map.tcl FORCE
+	$(call stamp,$< $(COMPACT)/8_final.def $(COMPACT_ECO_STAGE_FILES) flow/compact_eco_edit.tcl,$(PNR_VERSION))
+$(COMPACT_ECO)/9a_edit.odb: $(COMPACT_ECO)/9a_edit.stamp
+	$(call route_script,flow/compact_eco_edit.tcl,$(COMPACT_ECO)/9a_edit.log,$(COMPACT_VARIABLES) FLOW_OUT=$(COMPACT_ECO) \
+	  FLOW_FROM=$(COMPACT)/8_final.odb ECO_MAP=$(COMPACT_ECO_MAP)/map.tcl)
+$(COMPACT_ECO)/9b_route.stamp: $(COMPACT_ECO)/9a_edit.odb FORCE
+	$(call stamp,$(COMPACT_ECO)/9a_edit.def $(COMPACT_ECO_STAGE_FILES) flow/compact_eco_route.tcl,$(PNR_VERSION))
+$(COMPACT_ECO)/9b_route.odb: $(COMPACT_ECO)/9b_route.stamp
+	$(call route_script,flow/compact_eco_route.tcl,$(COMPACT_ECO)/9b_route.log,$(COMPACT_VARIABLES) FLOW_OUT=$(COMPACT_ECO) \
+	  FLOW_FROM=$(COMPACT_ECO)/9a_edit.odb)
+$(COMPACT_ECO)/9_eco.stamp: $(COMPACT_ECO)/9b_route.odb FORCE
+	$(call stamp,$(COMPACT_ECO)/9b_route.def $(COMPACT_ECO_MAP)/map.tcl $(COMPACT_ECO_STAGE_FILES) flow/compact_eco_final.tcl,$(PNR_VERSION))
+$(COMPACT_ECO)/9_eco.odb: $(COMPACT_ECO)/9_eco.stamp
+	$(call route_script,flow/compact_eco_final.tcl,$(COMPACT_ECO)/9_eco.log,$(COMPACT_VARIABLES) FLOW_OUT=$(COMPACT_ECO) \
+	  FLOW_FROM=$(COMPACT_ECO)/9b_route.odb ECO_MAP=$(COMPACT_ECO_MAP)/map.tcl)
+$(COMPACT_ECO)/gds.stamp: $(COMPACT_ECO)/9_eco.odb FORCE
+	$(call stamp,$(COMPACT_ECO)/9_eco.def flow/gds.py,$(shell $(KLAYOUT) -v))
+$(COMPACT_ECO)/$(TOP).gds: $(COMPACT_ECO)/gds.stamp
+	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(COMPACT_ECO)/9_eco.def -rd gds_file=$@ -rd top=$(TOP) \
+	  > $(COMPACT_ECO)/gds.log 2>&1 || { tail -20 $(COMPACT_ECO)/gds.log; exit 1; }
+.PHONY: compact-eco-map compact-eco-edit compact-eco-route compact-eco compact-eco-gds
+compact-eco-map: $(COMPACT_ECO_MAP)/map.tcl
+compact-eco-edit: $(COMPACT_ECO)/9a_edit.odb
+compact-eco-route: $(COMPACT_ECO)/9b_route.odb
+compact-eco: $(COMPACT_ECO)/9_eco.odb
+compact-eco-gds: $(COMPACT_ECO)/$(TOP).gds
+
+# release 1.5's views, with parasitics for each corner as release 1.4's
+COMPACT_ECO_VIEWS := $(COMPACT_ECO)/views
+$(eval $(call view_rules,$(COMPACT_ECO_VIEWS),$(COMPACT_ECO)/9_eco.odb,$(COMPACT_ECO)/$(TOP).gds,$(COMPACT_VARIABLES)))
+COMPACT_ECO_CORNER_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(COMPACT_ECO_VIEWS)/$(TOP)_$(corner).spef)
+$(COMPACT_ECO_CORNER_SPEFS): $(COMPACT_ECO_VIEWS)/$(TOP)_%.spef: $(COMPACT_ECO_VIEWS)/$(TOP).spef
+	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT $(SPEF_SCALE_$*) PF/' $< > $@.new && grep -q '^\*C_UNIT $(SPEF_SCALE_$*) PF$$' $@.new && mv $@.new $@
+$(foreach corner,$(VIEW_CORNERS),$(COMPACT_ECO_VIEWS)/$(TOP)_$(corner).lib): $(COMPACT_ECO_VIEWS)/$(TOP)_%.lib: $(COMPACT_ECO_VIEWS)/$(TOP)_%.spef
+COMPACT_ECO_VIEW_FILES := $(call view_files,$(COMPACT_ECO_VIEWS)) $(COMPACT_ECO_CORNER_SPEFS)
+views: $(COMPACT_ECO_VIEW_FILES)
+
+# its own checks and its sign-off
+COMPACT_ECO_CHECK := CHECK_OUT=$(COMPACT_ECO) CHECK_VARIABLES="$(COMPACT_VARIABLES)"
+.PHONY: compact-eco-views compact-eco-read-views compact-eco-signoff-run compact-eco-early compact-eco-scan-sim \
+  compact-eco-x-check compact-eco-clock-report compact-eco-loop-report compact-eco-check-floorplan compact-eco-masks \
+  compact-eco-picture
+compact-eco-views: $(COMPACT_ECO_VIEW_FILES)
+# a metal-only change keeps release 1.4's abstract line for line
+compact-eco-read-views: $(COMPACT_ECO_VIEW_FILES) $(COMPACT_VIEW_FILES)
+	python3 scripts/read_views.py $(COMPACT_ECO_VIEWS) --config $(COMPACT_ECO_SIGNOFF_CONFIG) --die-def $(COMPACT_ECO)/9_eco.def \
+	  --same-lef $(COMPACT_VIEWS)/$(TOP).lef --corner-spef slow=1.12 typical=1 fast=0.88
+# COMPACT_ECO_SIGNOFF_OPTIONS, as --record, go to release 1.5's run alone
+COMPACT_ECO_SIGNOFF_OPTIONS ?=
+compact-eco-signoff-run: $(COMPACT_ECO)/design.json $(COMPACT_ECO)/$(TOP).gds $(COMPACT)/8_final.odb
+	signoff run $(COMPACT_ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) $(COMPACT_ECO_SIGNOFF_OPTIONS)
+# the edited database before routing, with the ECO's constraints
+compact-eco-early: $(COMPACT_ECO)/design.json $(COMPACT_ECO)/9a_edit.odb
+	signoff run $(COMPACT_ECO_SIGNOFF_CONFIG) --early $(COMPACT_ECO)/9a_edit.def --out build/signoff/weser_rx_compact_eco1_early
+# the chains keep release 1.4's stitching, the used spare flop among them
+compact-eco-scan-sim: $(COMPACT_ECO)/9_eco.odb
+	@$(MAKE) --no-print-directory scan-sim GATE_NETLIST=$(COMPACT_ECO)/9_eco.v SCAN_NETLIST=$(COMPACT_ECO)/9_eco.v \
+	  SCAN_LOG=$(COMPACT)/5_place.log SCANSIM_OUT=build/scansim_compact_eco1
+	@grep 'on chain' $(COMPACT_ECO_MAP)/map.rst
+compact-eco-x-check: $(COMPACT_ECO)/9_eco.odb
+	@$(MAKE) --no-print-directory x-check GATE_NETLIST=$(COMPACT_ECO)/9_eco.v SCANSIM_OUT=build/scansim_compact_eco1 X_CHECK_ID=57520004
+compact-eco-clock-report: $(COMPACT_ECO)/9_eco.odb
+	@$(MAKE) --no-print-directory clock-report CLOCK_DESIGN=$(COMPACT_ECO)/9_eco.odb $(COMPACT_ECO_CHECK)
+compact-eco-loop-report: $(COMPACT_ECO)/9_eco.odb
+	@$(MAKE) --no-print-directory loop-report LOOP_DESIGN=$(COMPACT_ECO)/9_eco.odb SIGNOFF_CONFIG=$(COMPACT_ECO_SIGNOFF_CONFIG) \
+	  $(COMPACT_ECO_CHECK)
+compact-eco-check-floorplan: $(COMPACT_ECO)/9_eco.odb
+	@$(MAKE) --no-print-directory check-floorplan CHECK_PLACED=$(COMPACT_ECO)/9_eco CHECK_FLOORPLAN=$(COMPACT)/3_scan $(COMPACT_ECO_CHECK)
+
+# release 1.5 against release 1.4 mask by mask: the same placed cells, and changes on Metal1 to Metal5 alone
+COMPACT_ECO_MASKS := Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
+compact-eco-masks: $(COMPACT_ECO)/$(TOP).gds $(COMPACT)/$(TOP).gds
+	$(PYTHON_EXE) scripts/mask_compare.py $(COMPACT)/$(TOP).gds $(COMPACT_ECO)/$(TOP).gds --allow $(COMPACT_ECO_MASKS) \
+	  > $(COMPACT_ECO)/masks.log 2>&1 || { cat $(COMPACT_ECO)/masks.log; exit 1; }
+	@cat $(COMPACT_ECO)/masks.log
+
+# release 1.5's layout with the spares that it uses marked
+compact-eco-picture: $(COMPACT_ECO)/$(TOP)_compact_eco1.png
+$(COMPACT_ECO)/$(TOP)_compact_eco1.png: $(COMPACT_ECO)/9_eco.odb $(COMPACT_ECO_MAP)/map.tcl scripts/layout_picture.py
+	sed -n 's/^  {\(spare_[a-z_0-9]*\)}.*/\1/p' $(COMPACT_ECO_MAP)/map.tcl > $(COMPACT_ECO)/used_spares.txt
+	$(PYTHON_EXE) scripts/layout_picture.py $(COMPACT_ECO)/9_eco.def $@ 800 $(COMPACT_ECO)/used_spares.txt \
+	  "spares used in release 1.5" > $(COMPACT_ECO)/picture.log 2>&1 || { tail -20 $(COMPACT_ECO)/picture.log; exit 1; }
+	@cat $(COMPACT_ECO)/picture.log
+
+# the patched RTL against release 1.5's final netlist, with the hints of release 1.3's synthesis, whose netlist release
+# 1.4 laid out
+# the database is built in a call of its own, since the patched RTL given to this target would reach its prerequisites
+.PHONY: compact-eco-equiv-final compact-eco-equiv-final-run
+compact-eco-equiv-final: $(COMPACT_ECO)/9_eco.odb $(COMPACT_ECO)/src.done $(ECO2)/synth/$(TOP).v
+	@$(MAKE) --no-print-directory compact-eco-equiv-final-run
+compact-eco-equiv-final-run: RTL_FILES := $(COMPACT_ECO_RTL_FILES)
+compact-eco-equiv-final-run: EQUIV_STAGES := $(ECO2)/synth/stages
+compact-eco-equiv-final-run:
+	@$(call equivalence,$(COMPACT_ECO)/9_eco.v,$(COMPACT_ECO)/equiv/final)
+
+LEVEL_weser_rx_compact_eco1 := weser_rx_compact_eco1|weser_rx_compact|compact-eco-gds compact-eco-views compact-eco-read-views|compact-eco-signoff-run|compact-eco-masks compact-eco-scan-sim compact-eco-x-check compact-eco-clock-report compact-eco-loop-report compact-eco-check-floorplan
 
 # CI's first step, after every folder that it names is defined
 .PHONY: ci-first

@@ -1317,6 +1317,56 @@ The patched RTL synthesizes to 4,912 flops against release 1.3's 4,911; the new 
 ``u_regs.restart_deferred``. ``make compact-eco-equiv-synth`` proves the patched RTL equal
 to its synthesized netlist.
 
+Mapping onto release 1.4's spares. ``make compact-eco-map`` compares release 1.4's routed
+netlist with the patched synthesis, as release 1.3's mapping does, and takes each changed
+cone in the spare set's nine cell types (``scripts/compact_eco_map.py``). The counter's bits
+1 to 31 and ``drain_long`` read the restart with the other sense of what they read before,
+so an added term on each would take 33 gates. The mapping instead drives the restart net
+anew: the five loads of the net of ``_058901_`` (``~tlast_seen``, the root of the counter's
+restart) take ``~count_restart`` from one new gate, and only bit 0 gains a term. The ``ID``
+change is a term on each of ``rdata_q[0]`` to ``rdata_q[2]``. The map was written before the
+ECO's first stage ran (R25):
+
+=======================  ===========  ========================  =================  ======
+new cell                 function     spare                     to its loads (um)  fanout
+=======================  ===========  ========================  =================  ======
+u_regs.restart_deferred  flop         spare_registers_0_14      59                 3
+g1, g2                   inv, nand2   spare_error_records_0_1,  142, 4             1, 1
+                                      spare_error_records_0_4
+g3, g4                   inv, nand2   spare_error_records_0_0,  144, 7             1, 1
+                                      spare_error_records_0_5
+g5, g6                   nand2, inv   spare_error_records_0_6,  129, 82            1, 1
+                                      spare_registers_1_1
+g7, g8, g9               inv, a21oi,  spare_registers_0_0,      105, 13, 12        1 each
+                         inv          spare_registers_0_10,
+                                      spare_registers_0_1
+g10                      a21oi        spare_registers_1_10      180                6
+g11                      a21oi        spare_error_records_0_10  86                 1
+g12, g13, g14            o21ai,       spare_registers_0_11,     7, 6, 8            1 each
+                         nand2,       spare_registers_0_6,
+                         nand2        spare_registers_0_5
+=======================  ===========  ========================  =================  ======
+
+g1 to g6 make the ``ID`` bits, g7 to g9 bit 0's load of ``~tlast_seen``, g10 and g11 the
+restart and ``drain_open``, and g12 to g14 the flag's next state. The change uses 14 of the
+140 spare gates and 1 of the 20 spare flops. Each group holds one ``a21oi``, so g10 took the
+one 180 um from its loads after bit 0's gate had taken the nearer one. Of the released nets
+that gain loads the largest, the ``ID`` decode of ``_052996_``, goes from 4 to 7, and the new
+restart net drives 6, so every touched net stays within the fanout limit of 8.
+
+The flop takes ``spare_registers_0_14``, one of 14 free spare flops on ``clk`` whose reset
+comes from the same source as the counter's 32 flops (``_047495_``, net ``net5248``). It is
+a sink of the leaf ``clknet_leaf_19_clk_trunk_net_4`` and flop 652 of 696 on chain 6 in
+release 1.4 already, so the ECO changes no clock net and no chain, and only its ``D`` pin
+and its ``Q`` net, which was its chain link alone, change. A mapping that named another
+reset (the APB's) stops with no free spare flop, and a fanout limit of 5 stops on the ``ID``
+decode, so both rules are applied.
+
+Nets rerouted. 34 nets change their pins: the 14 new nets, the 9 ties that the used spares
+leave, and 11 released nets (5 cone inputs, the restart root that hands its loads to g10,
+the 4 nets that the changed pins leave and the used flop's chain link). That is the bound of
+the configuration's goal ``nets_rerouted``. The spare set keeps 126 gates and 19 flops.
+
 Sign-off of every level
 -----------------------
 

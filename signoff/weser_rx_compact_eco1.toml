@@ -34,6 +34,13 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# the nets whose pins the mapping changes: 14 new, 9 ties of the used spares and 11 released nets (5 cone inputs,
+# the restart root that hands its 5 loads to the new restart, the 4 nets that the changed pins leave, and the used
+# spare flop's chain link, which its Q drives)
+[[goal]]
+figure = "nets_rerouted"
+max = 34
+
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
 
