@@ -810,6 +810,49 @@ compact-eco-equiv-synth: $(COMPACT_ECO)/synth/$(TOP).v
 	@$(call equivalence,$(COMPACT_ECO)/synth/$(TOP).v,$(COMPACT_ECO)/equiv/synth)
 
 # release 1.5's tests
+# the patched bench, its coverage and mutants
+.PHONY: compact-eco-bench compact-eco-unit compact-eco-unit-wrong
+compact-eco-bench: $(COMPACT_ECO)/design.json
+	signoff run signoff/weser_rx_compact_eco1.toml --only $(BENCH_CHECKS) $(if $(BENCH_JOBS),-j $(BENCH_JOBS)) \
+	  --out build/signoff/weser_rx_compact_eco1_bench
+
+# unit tests in the patched copy: those whose file list names an RTL file that a patch of the three releases changes,
+# and those of the registers that the patches add
+# each unit's patched generator writes its vectors again first
+COMPACT_ECO_RTL_CHANGED := $(shell sed -n 's|^+++ b/\(rtl/[^[:space:]]*\).*|\1|p' $(ECO_PATCHES) $(ECO2_PATCHES) $(COMPACT_ECO_PATCHES))
+COMPACT_ECO_UNITS := $(sort erased_last $(ECO2_OWN_UNITS) $(patsubst tests/unit/%/files.f,%,\
+  $(if $(COMPACT_ECO_RTL_CHANGED),$(shell grep -lxF $(addprefix -e ,$(COMPACT_ECO_RTL_CHANGED)) tests/unit/*/files.f))))
+compact-eco-unit: $(COMPACT_ECO)/src.done
+	@mkdir -p $(COMPACT_ECO)/unit; failed=0; \
+	for unit in $(COMPACT_ECO_UNITS); do \
+	  log=$(CURDIR)/$(COMPACT_ECO)/unit/$$unit.log; \
+	  ( cd $(COMPACT_ECO_SRC) && if [ -f tests/unit/$$unit/gen_vectors.py ]; then \
+	      rm -rf tests/cases/unit_$$unit && python3 tests/unit/$$unit/gen_vectors.py || exit 1; fi && \
+	    $(call unit_test,$${unit},) ) > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && tail -1 $$log | grep -q ': [1-9][0-9]* passed, 0 failed$$'; then \
+	    echo "PASS $$(tail -1 $$log)"; \
+	  else \
+	    echo "FAIL $$unit"; tail -20 $$log | sed 's/^/    /'; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# the drain-window and engine unit tests on deliberately wrong copies of the patched RTL, each of which must fail its
+# test; a copy of the engine's RTL writes the engine's vectors with the patched model first
+compact-eco-unit-wrong: $(COMPACT_ECO)/src.done
+	@python3 tests/unit/drain_window/wrong_copies_overtake.py $(COMPACT_ECO_SRC) $(COMPACT_ECO)/wrong > $(COMPACT_ECO)/wrong.list
+	@caught=0; missed=0; while read copy unit; do \
+	  log=$(CURDIR)/$(COMPACT_ECO)/wrong/$$copy.log; \
+	  ( cd $(COMPACT_ECO)/wrong/$$copy && if [ -f tests/unit/$$unit/gen_vectors.py ]; then \
+	      python3 tests/unit/$$unit/gen_vectors.py || exit 1; fi && \
+	    $(call unit_test,$${unit},) ) > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && tail -1 $$log | grep -q ': [1-9][0-9]* passed, 0 failed$$'; then \
+	    echo "MISSED $$copy: the $$unit test passed"; missed=$$((missed + 1)); \
+	  else \
+	    echo "caught $$copy: $$(grep -m1 -E 'Error|error|: [0-9]+ passed, [0-9]+ failed' $$log | cut -c1-150)"; \
+	    caught=$$((caught + 1)); \
+	  fi; \
+	done < $(COMPACT_ECO)/wrong.list; echo "$$caught caught, $$missed missed"; [ $$missed -eq 0 ] && [ $$caught -gt 0 ]
 
 # release 1.5's layout
 # the changed cones are mapped onto release 1.4's spare set, whose flops already stand on the core clock's tree, a
