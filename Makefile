@@ -229,23 +229,23 @@ signoff-run: $(FLOW)/$(TOP).gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)
 
 # every CI step, each counted as passed or failed: the shared inputs first, then the simulations, the layout steps of
-# releases 1.0 to 1.3 and those of release 1.4 in three lanes side by side, each lane's steps in turn, and each sign-off
-# run with a folder of its own
-# the first step builds side by side what more than one lane reads: both patched copies, release 1.0's floorplan and
-# release 1.3's synthesized netlist
+# releases 1.0 to 1.3, those of release 1.4 and those of release 1.5 in four lanes side by side, each lane's steps in
+# turn, and each sign-off run with a folder of its own
+# the first step builds side by side what more than one lane reads: the three patched copies, release 1.0's floorplan
+# and release 1.3's synthesized netlist
 CI_FIRST ?= ci-first
 CI_SIMULATION ?= test-model test-unit bench bench-sizes eco-bench eco-unit eco2-unit eco2-unit-wrong
 CI_LAYOUT ?= place check-floorplan loop-report equiv early eco-equiv-synth g130-equiv-synth g130-place g130-check-placed \
   g130-loop-placed g130-early eco2-early eco2-equiv-final
 CI_COMPACT ?= eco2-bench eco2-equiv-synth compact-place compact-check-placed compact-loop-placed compact-early
-CI_RELEASE15 ?= compact-eco-equiv-synth
+CI_RELEASE15 ?= compact-eco-equiv-synth compact-eco-unit compact-eco-unit-wrong compact-eco-early-synth compact-eco-bench
 CI_STEPS ?= eco-src eco2-src compact-eco-src $(CI_SIMULATION) $(CI_LAYOUT) $(CI_COMPACT) $(CI_RELEASE15)
 ci:
 	@scripts/run_lanes.sh "$(CI_FIRST)" "$(CI_SIMULATION)" "$(CI_LAYOUT)" "$(CI_COMPACT)" "$(CI_RELEASE15)"
 # the same steps one after another
 ci-serial:
 	@scripts/run_steps.sh $(CI_STEPS)
-# both patched copies, side by side
+# the patched copies, side by side
 ci-sources: eco-src eco2-src compact-eco-src
 
 
@@ -919,9 +919,9 @@ views: $(COMPACT_ECO_VIEW_FILES)
 
 # its own checks and its sign-off
 COMPACT_ECO_CHECK := CHECK_OUT=$(COMPACT_ECO) CHECK_VARIABLES="$(COMPACT_VARIABLES)"
-.PHONY: compact-eco-views compact-eco-read-views compact-eco-signoff-run compact-eco-early compact-eco-scan-sim \
-  compact-eco-x-check compact-eco-clock-report compact-eco-loop-report compact-eco-check-floorplan compact-eco-masks \
-  compact-eco-picture
+.PHONY: compact-eco-views compact-eco-read-views compact-eco-signoff-run compact-eco-early compact-eco-early-synth \
+  compact-eco-scan-sim compact-eco-x-check compact-eco-clock-report compact-eco-loop-report compact-eco-check-floorplan \
+  compact-eco-masks compact-eco-picture
 compact-eco-views: $(COMPACT_ECO_VIEW_FILES)
 # a metal-only change keeps release 1.4's abstract line for line
 compact-eco-read-views: $(COMPACT_ECO_VIEW_FILES) $(COMPACT_VIEW_FILES)
@@ -934,6 +934,10 @@ compact-eco-signoff-run: $(COMPACT_ECO)/design.json $(COMPACT_ECO)/$(TOP).gds $(
 # the edited database before routing, with the ECO's constraints
 compact-eco-early: $(COMPACT_ECO)/design.json $(COMPACT_ECO)/9a_edit.odb
 	signoff run $(COMPACT_ECO_SIGNOFF_CONFIG) --early $(COMPACT_ECO)/9a_edit.def --out build/signoff/weser_rx_compact_eco1_early
+# the synthesized netlist in CI, which lays out no release 1.4 to edit
+compact-eco-early-synth: $(COMPACT_ECO)/design.json $(COMPACT_ECO)/synth/$(TOP).v
+	signoff run $(COMPACT_ECO_SIGNOFF_CONFIG) --early $(COMPACT_ECO)/synth/$(TOP).v \
+	  --out build/signoff/weser_rx_compact_eco1_early_synth
 # the chains keep release 1.4's stitching, the used spare flop among them
 compact-eco-scan-sim: $(COMPACT_ECO)/9_eco.odb
 	@$(MAKE) --no-print-directory scan-sim GATE_NETLIST=$(COMPACT_ECO)/9_eco.v SCAN_NETLIST=$(COMPACT_ECO)/9_eco.v \
