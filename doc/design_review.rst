@@ -262,7 +262,8 @@ non-fault from a review of release 1.5's plan and of the sign-off of every level
        the restart to the drain's end (K1, K3), pending its sign-off.
      - ``make eco2-unit``: the drain-window unit test counts the failing checks of that
        case apart (634) and prints them as the listed miss (CI). Release 1.5: ``make
-       compact-eco-unit``, not run yet.
+       compact-eco-unit``, where those 634 checks pass as ordinary ones (365,352 passed, 0
+       failed, R25).
    * - I3
      - Release 1.1's err_bank unit testbench left the new inputs of ``regs`` unconnected,
        and no unit test covered a drain that starts in the cycle in which the previous one
@@ -334,7 +335,11 @@ non-fault from a review of release 1.5's plan and of the sign-off of every level
      - The drain-window unit test of release 1.5 with the last beat 0, 1 and 2 cycles after
        the next frame's last ``s_axis_tlast`` and a long overtake, each with the next drain's
        figure (``make compact-eco-unit``), its wrong copies (``make compact-eco-unit-wrong``)
-       and the bench (``make compact-eco-bench``): not run yet.
+       and the bench (``make compact-eco-bench``). In R25 the unit test passed (365,352
+       checks), its 18 wrong copies were all caught, and the bench passed with 70
+       ``s_axis_tlast`` handshakes meeting a running drain in its ``regs`` case. The same
+       unit test on release 1.3's logic with ``ID`` 4 failed 8,027 checks, among them every
+       overtake phase.
    * - K2
      - A whole sign-off run takes about two hours and up to 16.5 GiB with four DRC decks of
        about 2.5 GiB beside a main process of 5 to 6.5 GiB. Six levels at once would need
@@ -367,7 +372,10 @@ non-fault from a review of release 1.5's plan and of the sign-off of every level
      - The logic and the mapping table of the plan's release 1.5 section (``make
        compact-eco-map``), the proofs ``make compact-eco-equiv-synth`` and ``make
        compact-eco-equiv-final``, the sign-off's electrical check and the worst paths through
-       the new gates in release 1.5's run record: not run yet.
+       the new gates in release 1.5's run record (R25): both proofs EQUIVALENT, the
+       electrical check 19 of 19, the worst new setup path +1.017 ns from
+       ``s_axis_tuser[2]``, and no ``m_axis_tready`` in the fan-in of the new flop or the
+       counter in the routed netlist.
    * - K4
      - The register of the deferred restart lies on a spare flop named at release 1.4's
        placement, so the sign-off's rtl check cannot pair it by name and relies on its
@@ -389,4 +397,4 @@ non-fault from a review of release 1.5's plan and of the sign-off of every level
      - The assertion ``drain_long_follows_count`` in the patched ``regs`` (every bench and
        unit run); the drain-window unit test (``make compact-eco-unit``) and the bench
        (``make compact-eco-bench``) at 2,000 and 2,001 cycles, with and without an
-       overtake: not run yet.
+       overtake: passed in R25, with the assertion held in every run.

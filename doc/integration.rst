@@ -271,6 +271,33 @@ test program takes the lengths from the scan shift run. Release 1.4 carries rele
 spare set of ten groups (140 gates and 20 flops, names ``spare_*``), whose flops are already
 on the clock tree and the chains, so a later metal-only fix needs no new clock wiring.
 
+Release 1.5
+-----------
+
+Release 1.5 mends the figure of a drain that the next frame overtakes. When the next frame's
+last ``s_axis_tlast`` is accepted while a drain still runs, ``DRAIN_MAX`` now takes that
+drain's whole length, and ``STATUS`` bit 2 and ``irq`` follow it as for any other drain. The
+next drain is counted from the cycle after the overtaken drain's last beat, so its figure is
+exact when the two handshakes meet and short by the overlap otherwise
+(``doc/interface.rst``). ``ID`` and the low word of ``vendor_n_imp_id`` read 0x5752_0004.
+Firmware that reads ``DRAIN_MAX`` needs no change, and a stall that used to hide behind the
+next frame now sets the flag.
+
+The change is a metal-only ECO on release 1.4's routed layout. Every cell keeps its place
+and size, so the chip keeps release 1.4's base layers; the masks to make again are Metal1
+to Metal5 and Via1 to Via4 (``make compact-eco-masks``). The abstract equals release 1.4's
+line for line (``make compact-eco-read-views``), so the chip's floorplan, pins and power
+feed do not change.
+
+The chip takes release 1.5's GDS, netlists, SPEF of each corner, timing models and SDC,
+which ``make compact-eco-views`` writes into ``build/compact_eco1/views``. The port budgets
+are release 1.4's. The new flop ``restart_deferred`` is the spare flop
+``spare_registers_0_14``, which keeps its instance name. It was a clock-tree sink and flop
+652 of 696 on chain 6 in release 1.4 already, so the chain lengths and the clock tree are
+release 1.4's, and the test program needs no new lengths. Release 1.5 uses 14 of the 140
+spare gates and 1 of the 20 spare flops, all from the groups over the registers and the
+error bank (the plan's release 1.5 section), and leaves 126 gates and 19 flops.
+
 Not checked
 -----------
 

@@ -152,6 +152,10 @@ that drain up to and including the cycle of its last beat's handshake (carrier 5
   k cycles after the next frame's last ``s_axis_tlast`` handshake.
 * a handshake in the cycle after the last beat's handshake, or later, restarts the count
   as in every release, and so does one while no drain runs.
+* a handshake before the drain's first active cycle, its ``drain_start`` cycle included,
+  does not overtake it. It restarts the count at once, so that drain's figure is counted
+  from the later handshake.
+* a drain with no handshake since the last restart is counted from that restart.
 * a drain of 2,000 cycles leaves ``STATUS`` bit [2] clear and one of 2,001 sets it, whether
   or not it was overtaken.
 * a core reset clears the deferred restart with the count; a write to ``DRAIN_MAX`` does

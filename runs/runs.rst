@@ -52,7 +52,8 @@ r21 1.2, rtl failed            sign-off   59,179    +0.221   0        +0.067    
 r21 1.3                        sign-off   57,721    +0.661   0        +0.063    0      0        830,135
 r21 1.4, rtl failed            sign-off   57,794    +0.672   0        +0.060    0      0        833,826
 r22 release 1.4                sign-off   57,794    +0.672   0        +0.060    0      0        833,826
-r24 grade family, clean       sign-off   59,179    +0.221   0        +0.067    0      0        837,984
+r24 grade family, clean        sign-off   59,179    +0.221   0        +0.067    0      0        837,984
+r25 release 1.5 ECO            ECO, part  57,794    +0.672   0        +0.060    0      n/a      833,826
 =============================  =========  ========  =======  =======  ========  =====  =======  =========
 
 The grade's rows (r11 to r14) are timed at its period of 7.692 ns, the others at 8.695 ns.
@@ -60,7 +61,7 @@ The grade's rows (r11 to r14) are timed at its period of 7.692 ns, the others at
 timing after routing, with the kit's Liberty and the router's extraction (R19). ``i``: ideal clocks and no hold repair, so not a finding. ``p``: read while the new flops'
 nets had no parasitics (R08), so not comparable. ``ECO, part``: the ECO of release 1.1 on
 release 1.0's routed database, with some of the sign-off's checks (R08), or the ECO of
-release 1.3 on release 1.1's (R15); the overflow column then gives the ECO router's
+release 1.3 on release 1.1's (R15), or of release 1.5 on release 1.4's (R25); the overflow column then gives the ECO router's
 violations. ``n/a``: the run did not reach
 that stage or did not read that figure. At placement the design of R05 gives WNS +0.30 ns and TNS 0 in
 the flow's own timing with ideal clocks. ``runs/signoff.csv`` holds
