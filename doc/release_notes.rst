@@ -324,46 +324,52 @@ Open items:
 Release 1.5
 -----------
 
-Release 1.5 is in progress and has no commit yet. It is a metal-only ECO of release 1.4 on
-its spare cells, so the chip keeps release 1.4's base layers. It mends the count of an
-overtaken drain. An ``s_axis_tlast`` handshake that meets a running drain no longer restarts
-the count, the restart is deferred to the drain's end, and the drain's whole figure goes to
-``DRAIN_MAX``, ``STATUS`` bit 2 and ``irq``. ``ID`` and the low word of ``vendor_n_imp_id``
-read 0x5752_0004. The behaviour is specified in ``doc/interface.rst`` ("Overtaken drain
-(release 1.5)"), and the RTL change is the patch ``eco/overtaken_drain_rtl.patch``, applied
-after those of releases 1.1 and 1.3 to a copy of the tree under ``build/compact_eco1/src``.
-Its sign-off level is ``weser_rx_compact_eco1``.
+Release 1.5 is a metal-only ECO of release 1.4 on its spare cells, so the chip keeps release
+1.4's base layers. It mends the count of an overtaken drain. An ``s_axis_tlast`` handshake
+that meets a running drain no longer restarts the count, the restart is deferred to the
+drain's end, and the drain's whole figure goes to ``DRAIN_MAX``, ``STATUS`` bit 2 and
+``irq``. ``ID`` and the low word of ``vendor_n_imp_id`` read 0x5752_0004. The behaviour is
+specified in ``doc/interface.rst`` ("Overtaken drain (release 1.5)"). The RTL change is the
+patch ``eco/overtaken_drain_rtl.patch``, applied after those of releases 1.1 and 1.3 to a
+copy of the tree under ``build/compact_eco1/src``, with the unit-test and bench patches
+``eco/overtaken_drain_unit.patch`` and ``eco/overtaken_drain_bench.patch``. Its sign-off
+level is ``weser_rx_compact_eco1``.
 
 ==============================  ==========================================================
 item                            release 1.5
 ==============================  ==========================================================
-commit                          pending
 patched RTL against synthesis   EQUIVALENT (``make compact-eco-equiv-synth``), 4,912 flops
-unit and bench tests            not written yet
-mapping onto the spares         not derived yet
-sign-off runs                   not run yet
-spare gates and flops used      not run yet
-nets rerouted                   not run yet
-worst setup and hold            not run yet
-new paths, setup and hold       not run yet
-rtl check, unpaired registers   not run yet
+patched RTL against the layout  EQUIVALENT (``make compact-eco-equiv-final``, R25)
+unit tests                      drain window 365,352 checks, the engine 6,945, err_bank
+                                2,083, ``ERASED_LAST`` 323, all passed; the 634 checks of
+                                release 1.3's listed miss pass as ordinary ones
+wrong copies                    18 caught, 0 missed (``make compact-eco-unit-wrong``)
+bench, coverage, mutants        passed, 19 of 20 mutants caught (the survivor of release
+                                1.0), 70 overtaking handshakes in the ``regs`` case
+mapping onto the spares         14 of 140 spare gates, 1 of 20 spare flops, every touched
+                                net within 8 loads (the plan's release 1.5 section)
+cells changed, nets rerouted    0 added, removed, moved or resized; 34 nets (bound 34)
+masks changed                   Metal1 to Metal5 and Via1 to Via4 (``make
+                                compact-eco-masks``)
+worst setup and hold            +0.672 ns, +0.060 ns (sign-off, ``--only slack``, R25)
+new paths, setup and hold       +1.017 ns, +0.26 ns
 ==============================  ==========================================================
 
-What exists of release 1.5 is the specification, the RTL patch, its synthesis with the
-proof of the patched RTL against it (also a CI step), and the sign-off configuration
-``signoff/weser_rx_compact_eco1.toml``. Its ``[frozen]`` table keeps release 1.4's base
-layers, ports, pins, pin order, outline, placement and clock tree with no exception, and its
-goals hold cells added, removed, moved and resized at 0. The bound on rerouted nets is not
-set, since it follows from the mapping, which is not derived yet. The unit-test and bench
-patches, the wrong copies, the mapping table, the ECO's stages, views, masks comparison,
-picture and every run of release 1.5 are not written or run. Of the targets in the
-README's column for release 1.5, only ``compact-eco-src``, ``compact-eco-synth`` and
-``compact-eco-equiv-synth`` exist.
+The used spare flop keeps its name, ``spare_registers_0_14``. The unit tests drive what the
+bench cannot reach at the ports: a handshake in a drain's ``drain_start`` cycle or while the
+sequencer finishes a writeback after ``frame_end``, and a core reset or a ``DRAIN_MAX``
+write in the cycle of the deferred restart. A flag that is never cleared
+(``deferred_never_cleared``) is caught only by two such unit-test stimuli, a handshake in
+the ``drain_start`` cycle and a drain with no handshake of its own, and not at the ports.
+The bench counts a handshake as overtaking while an earlier frame waits for its last beat,
+which holds only once that drain has started; its generated cases send the next frame only
+after the earlier drain's first beats.
 
-On a new machine on 2026-12-22, ``make eco-gds compact-gds`` from the committed files
-rebuilt the routed DEFs of releases 1.0, 1.1 and 1.4 bit for bit (sha256 beginning
-``ecc260c12e671109``, ``b8127185f905e976`` and ``1865d00cc8095c7e``), so release 1.5's ECO
-starts from the database that R22 signed off.
+The ECO starts from release 1.4's routed database as ``make`` builds it. On each of the two
+machines that replaced the earlier one on 2026-12-22, ``make eco-gds compact-gds`` rebuilt
+the routed DEFs of releases 1.0, 1.1 and 1.4 bit for bit (sha256 beginning
+``ecc260c12e671109``, ``b8127185f905e976`` and ``1865d00cc8095c7e``), so release 1.5 starts
+from the database that R22 signed off.
 
 Sign-off of every level
 -----------------------
