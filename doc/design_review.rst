@@ -354,7 +354,10 @@ non-fault from a review of release 1.5's plan and of the sign-off of every level
        database its levels read and ends within about five hours.
      - The sign-off families in the Makefile (``make signoff FAMILY=base``, ``compact``,
        ``grade``); the plan's section on the sign-off of every level. One call of each family
-       from a clean checkout, with its memory and time: not run yet.
+       from a clean checkout, with its memory and time: the grade in R24 (47 minutes, peak
+       15.3 GiB) and the base family in R26 (93 minutes, 14.6 to 15.5 GiB a run), each with
+       SIGNOFF PASS at every level and every own check; the compact family's call is
+       recorded apart.
    * - K3
      - The first spare estimate (one flop and about six gates) left out the ``ID`` change,
        which alters three bits of the read data, and a new restart net that would reach all
@@ -384,8 +387,10 @@ non-fault from a review of release 1.5's plan and of the sign-off of every level
      - The rtl check's report for release 1.5 shows which registers stay unpaired. The used
        spare instance is renamed only if the frozen comparison still shows no cell added,
        removed or moved, and otherwise the register is listed.
-     - Release 1.5's sign-off run record (``signoff run signoff/weser_rx_compact_eco1.toml
-       --only rtl`` and the whole run): not run yet.
+     - Release 1.5's whole run R27: every register of both sides paired, 4,913 of 4,913
+       clocks and resets proved, and ``restart_deferred`` on ``spare_registers_0_14``
+       paired by the check's search and proved, not left to random cycles. The instance
+       keeps its spare name, since a rename would count as a cell removed and one added.
    * - K, checked
      - Not a fault. ``drain_long`` was read as lagging the count by a cycle at drains of
        2,000 and 2,001 cycles. It is loaded from the count reaching 2,000 one cycle ahead,

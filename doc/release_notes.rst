@@ -351,7 +351,8 @@ mapping onto the spares         14 of 140 spare gates, 1 of 20 spare flops, ever
 cells changed, nets rerouted    0 added, removed, moved or resized; 34 nets (bound 34)
 masks changed                   Metal1 to Metal5 and Via1 to Via4 (``make
                                 compact-eco-masks``)
-worst setup and hold            +0.672 ns, +0.060 ns (sign-off, ``--only slack``, R25)
+whole sign-off run             SIGNOFF PASS, 29 passed (R27); release run not run yet
+worst setup and hold            +0.672 ns, +0.060 ns (R27)
 new paths, setup and hold       +1.017 ns, +0.26 ns
 ==============================  ==========================================================
 
@@ -413,7 +414,11 @@ netlist.
 checkout: release 1.0 with its ECOs (``weser_rx``, ``weser_rx_eco1``, ``weser_rx_eco2``),
 the compact derivative with its ECO (``weser_rx_compact``, ``weser_rx_compact_eco1``), and
 the grade (``weser_rx_130``). The plan's section on the sign-off of every level derives it.
-The first call of each family and its outcome are not run yet.
+From a clean checkout of ``4c61b48`` the grade family passed in R24 (10 steps, 47 minutes)
+and the base family in R26 (28 steps, 93 minutes), each with SIGNOFF PASS at every level
+and every own check. In each of those four runs the rtl check read the RTL once, reached
+its solver within 20 to 24 minutes and paired every register by name, so no 'tool:' row is
+added. Release 1.5's whole run R27 passed the check too.
 
 Equivalence and what no proof covers
 ------------------------------------

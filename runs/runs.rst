@@ -54,6 +54,10 @@ r21 1.4, rtl failed            sign-off   57,794    +0.672   0        +0.060    
 r22 release 1.4                sign-off   57,794    +0.672   0        +0.060    0      0        833,826
 r24 grade family, clean        sign-off   59,179    +0.221   0        +0.067    0      0        837,984
 r25 release 1.5 ECO            ECO, part  57,794    +0.672   0        +0.060    0      n/a      833,826
+r26 base family, 1.0, clean    sign-off   57,362    +0.667   0        +0.063    0      0        824,331
+r26 1.1, clean                 sign-off   57,721    +0.661   0        +0.063    0      0        830,135
+r26 1.3, clean                 sign-off   57,721    +0.661   0        +0.063    0      0        830,135
+r27 release 1.5, recorded      sign-off   57,794    +0.672   0        +0.060    0      0        833,826
 =============================  =========  ========  =======  =======  ========  =====  =======  =========
 
 The grade's rows (r11 to r14) are timed at its period of 7.692 ns, the others at 8.695 ns.
@@ -66,8 +70,8 @@ violations. ``n/a``: the run did not reach
 that stage or did not read that figure. At placement the design of R05 gives WNS +0.30 ns and TNS 0 in
 the flow's own timing with ideal clocks. ``runs/signoff.csv`` holds
 the figures of R05 (``weser_rx``), of R09's ECO (``weser_rx_eco1``), of R13's grade
-(``weser_rx_130``), of R16's ECO of release 1.3 (``weser_rx_eco2``) and of R20's release
-1.4 (``weser_rx_compact``) that the sign-off command compares on later runs; the command
-wrote it.
+(``weser_rx_130``), of R16's ECO of release 1.3 (``weser_rx_eco2``), of R20's release
+1.4 (``weser_rx_compact``) and of R27's release 1.5 (``weser_rx_compact_eco1``) that the
+sign-off command compares on later runs; the command wrote it.
 R04 checked the project's own scripts and R06 read the hand-off views of R05's layout, so
 neither adds a row.

@@ -41,6 +41,20 @@ weser_rx_compact,setup_slack_ns,0.671546
 weser_rx_compact,synth_cells,50580
 weser_rx_compact,timed_endpoints,23654
 weser_rx_compact,wire_length_um,3.0029e+06
+weser_rx_compact_eco1,bench_slot_drain_cycles,1654
+weser_rx_compact_eco1,cell_area_um2,833826
+weser_rx_compact_eco1,core_area_um2,2.52564e+06
+weser_rx_compact_eco1,die_area_um2,2.72734e+06
+weser_rx_compact_eco1,excepted_endpoints,5914
+weser_rx_compact_eco1,exceptions,10
+weser_rx_compact_eco1,hold_slack_ns,0.059921
+weser_rx_compact_eco1,max_delays_ns,8.695
+weser_rx_compact_eco1,period_ns,8.695
+weser_rx_compact_eco1,power_mw,11.0288
+weser_rx_compact_eco1,setup_slack_ns,0.671546
+weser_rx_compact_eco1,synth_cells,57792
+weser_rx_compact_eco1,timed_endpoints,23656
+weser_rx_compact_eco1,wire_length_um,3.00606e+06
 weser_rx_eco1,bench_slot_drain_cycles,1654
 weser_rx_eco1,cell_area_um2,830135
 weser_rx_eco1,core_area_um2,3.36656e+06
