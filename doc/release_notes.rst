@@ -351,7 +351,7 @@ mapping onto the spares         14 of 140 spare gates, 1 of 20 spare flops, ever
 cells changed, nets rerouted    0 added, removed, moved or resized; 34 nets (bound 34)
 masks changed                   Metal1 to Metal5 and Via1 to Via4 (``make
                                 compact-eco-masks``)
-whole sign-off run             SIGNOFF PASS, 29 passed (R27); release run not run yet
+whole sign-off run              SIGNOFF PASS, 29 passed (R27); release run not run yet
 worst setup and hold            +0.672 ns, +0.060 ns (R27)
 new paths, setup and hold       +1.017 ns, +0.26 ns
 ==============================  ==========================================================
