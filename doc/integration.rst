@@ -298,6 +298,10 @@ release 1.4's, and the test program needs no new lengths. Release 1.5 uses 14 of
 spare gates and 1 of the 20 spare flops, all from the groups over the registers and the
 error bank (the plan's release 1.5 section), and leaves 126 gates and 19 flops.
 
+Its timing, power and supply figures are release 1.4's within the rounding of the run
+records: setup +0.672 ns, hold +0.060 ns, 11.03 mW on the workload and a static drop of
+0.23% (R27).
+
 Not checked
 -----------
 
