@@ -366,6 +366,13 @@ The bench counts a handshake as overtaking while an earlier frame waits for its 
 which holds only once that drain has started; its generated cases send the next frame only
 after the earlier drain's first beats.
 
+In CI the three releases' patches are applied, the patched RTL is proved equal to its
+synthesized netlist, the unit tests run in the patched copy and on its 18 wrong copies, the
+early sign-off reads the synthesized netlist with release 1.5's constraints, and the bench,
+coverage and mutant checks run on the patched copy (``make compact-eco-equiv-synth
+compact-eco-unit compact-eco-unit-wrong compact-eco-early-synth compact-eco-bench``). CI
+does not build release 1.5's layout.
+
 The ECO starts from release 1.4's routed database as ``make`` builds it. On each of the two
 machines that replaced the earlier one on 2026-12-22, ``make eco-gds compact-gds`` rebuilt
 the routed DEFs of releases 1.0, 1.1 and 1.4 bit for bit (sha256 beginning
