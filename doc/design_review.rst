@@ -356,8 +356,8 @@ non-fault from a review of release 1.5's plan and of the sign-off of every level
        ``grade``); the plan's section on the sign-off of every level. One call of each family
        from a clean checkout, with its memory and time: the grade in R24 (47 minutes, peak
        15.3 GiB) and the base family in R26 (93 minutes, 14.6 to 15.5 GiB a run), each with
-       SIGNOFF PASS at every level and every own check; the compact family's call is
-       recorded apart.
+       SIGNOFF PASS at every level and every own check, and the compact family in R28 (50
+       minutes, 14.3 and 13.5 GiB) likewise.
    * - K3
      - The first spare estimate (one flop and about six gates) left out the ``ID`` change,
        which alters three bits of the read data, and a new restart net that would reach all

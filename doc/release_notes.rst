@@ -351,7 +351,7 @@ mapping onto the spares         14 of 140 spare gates, 1 of 20 spare flops, ever
 cells changed, nets rerouted    0 added, removed, moved or resized; 34 nets (bound 34)
 masks changed                   Metal1 to Metal5 and Via1 to Via4 (``make
                                 compact-eco-masks``)
-whole sign-off run              SIGNOFF PASS, 29 passed (R27); release run not run yet
+whole sign-off run              SIGNOFF PASS in R27 and in the compact family's R28
 worst setup and hold            +0.672 ns, +0.060 ns (R27)
 new paths, setup and hold       +1.017 ns, +0.26 ns
 ==============================  ==========================================================
@@ -425,7 +425,9 @@ From a clean checkout of ``4c61b48`` the grade family passed in R24 (10 steps, 4
 and the base family in R26 (28 steps, 93 minutes), each with SIGNOFF PASS at every level
 and every own check. In each of those four runs the rtl check read the RTL once, reached
 its solver within 20 to 24 minutes and paired every register by name, so no 'tool:' row is
-added. Release 1.5's whole run R27 passed the check too.
+added. Release 1.5's whole run R27 passed the check too, and the compact family passed
+from a clean checkout of ``b7613ca`` in R28 (19 steps, 50 minutes), so each of the three
+families has given SIGNOFF PASS at every level with every own check.
 
 Equivalence and what no proof covers
 ------------------------------------
