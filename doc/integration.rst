@@ -274,7 +274,9 @@ on the clock tree and the chains, so a later metal-only fix needs no new clock w
 Release 1.5
 -----------
 
-Release 1.5 mends the figure of a drain that the next frame overtakes. When the next frame's
+Release 1.5 mends the figure of a drain that the next frame overtakes. It is commit
+``b7613ca``, signed off by its release run R29, and its views are built from that commit
+with ``make compact-eco-views``. When the next frame's
 last ``s_axis_tlast`` is accepted while a drain still runs, ``DRAIN_MAX`` now takes that
 drain's whole length, and ``STATUS`` bit 2 and ``irq`` follow it as for any other drain. The
 next drain is counted from the cycle after the overtaken drain's last beat, so its figure is

@@ -324,16 +324,17 @@ Open items:
 Release 1.5
 -----------
 
-Release 1.5 is a metal-only ECO of release 1.4 on its spare cells, so the chip keeps release
-1.4's base layers. It mends the count of an overtaken drain. An ``s_axis_tlast`` handshake
-that meets a running drain no longer restarts the count, the restart is deferred to the
-drain's end, and the drain's whole figure goes to ``DRAIN_MAX``, ``STATUS`` bit 2 and
-``irq``. ``ID`` and the low word of ``vendor_n_imp_id`` read 0x5752_0004. The behaviour is
-specified in ``doc/interface.rst`` ("Overtaken drain (release 1.5)"). The RTL change is the
-patch ``eco/overtaken_drain_rtl.patch``, applied after those of releases 1.1 and 1.3 to a
-copy of the tree under ``build/compact_eco1/src``, with the unit-test and bench patches
-``eco/overtaken_drain_unit.patch`` and ``eco/overtaken_drain_bench.patch``. Its sign-off
-level is ``weser_rx_compact_eco1``.
+Release 1.5 is commit ``b7613ca``, signed off by its release run R29 (SIGNOFF PASS, 30
+checks, every figure within R27's recorded rows). It is a metal-only ECO of release 1.4 on
+its spare cells, so the chip keeps release 1.4's base layers. It mends the count of an
+overtaken drain. An ``s_axis_tlast`` handshake that meets a running drain no longer restarts
+the count, the restart is deferred to the drain's end, and the drain's whole figure goes to
+``DRAIN_MAX``, ``STATUS`` bit 2 and ``irq``. ``ID`` and the low word of ``vendor_n_imp_id``
+read 0x5752_0004. The behaviour is specified in ``doc/interface.rst`` ("Overtaken drain
+(release 1.5)"). The RTL change is the patch ``eco/overtaken_drain_rtl.patch``, applied
+after those of releases 1.1 and 1.3 to a copy of the tree under ``build/compact_eco1/src``,
+with the unit-test and bench patches ``eco/overtaken_drain_unit.patch`` and
+``eco/overtaken_drain_bench.patch``. Its sign-off level is ``weser_rx_compact_eco1``.
 
 ==============================  ==========================================================
 item                            release 1.5
@@ -351,7 +352,8 @@ mapping onto the spares         14 of 140 spare gates, 1 of 20 spare flops, ever
 cells changed, nets rerouted    0 added, removed, moved or resized; 34 nets (bound 34)
 masks changed                   Metal1 to Metal5 and Via1 to Via4 (``make
                                 compact-eco-masks``)
-whole sign-off run              SIGNOFF PASS in R27 and in the compact family's R28
+sign-off runs                   SIGNOFF PASS in R27, in the compact family's R28 and in the
+                                release run R29
 worst setup and hold            +0.672 ns, +0.060 ns (R27)
 new paths, setup and hold       +1.017 ns, +0.26 ns
 ==============================  ==========================================================

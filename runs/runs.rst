@@ -60,6 +60,7 @@ r26 1.3, clean                 sign-off   57,721    +0.661   0        +0.063    
 r27 release 1.5, recorded      sign-off   57,794    +0.672   0        +0.060    0      0        833,826
 r28 compact family, 1.4        sign-off   57,794    +0.672   0        +0.060    0      0        833,826
 r28 1.5                        sign-off   57,794    +0.672   0        +0.060    0      0        833,826
+r29 release 1.5                sign-off   57,794    +0.672   0        +0.060    0      0        833,826
 =============================  =========  ========  =======  =======  ========  =====  =======  =========
 
 The grade's rows (r11 to r14) are timed at its period of 7.692 ns, the others at 8.695 ns.
