@@ -208,7 +208,7 @@ LEVEL_weser_rx_eco2 := weser_rx_eco2|weser_rx_eco1|eco2-gds eco2-views eco2-read
 # the levels come in families, each a call of its own that builds every database its levels read: release 1.0 with
 # its ECOs, the compact derivative with its ECO, and the grade; FAMILY names one, and without it they run in turn
 FAMILY_base := weser_rx weser_rx_eco1 weser_rx_eco2
-FAMILY_compact := weser_rx_compact weser_rx_compact_eco1
+FAMILY_compact := weser_rx_compact weser_rx_compact_eco1 weser_rx_compact_eco2
 FAMILY_grade := weser_rx_130
 SIGNOFF_FAMILIES := base compact grade
 FAMILY ?=
@@ -229,9 +229,9 @@ signoff-run: $(FLOW)/$(TOP).gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)
 
 # every CI step, each counted as passed or failed: the shared inputs first, then the simulations, the layout steps of
-# releases 1.0 to 1.3, those of release 1.4 and those of release 1.5 in four lanes side by side, each lane's steps in
-# turn, and each sign-off run with a folder of its own
-# the first step builds side by side what more than one lane reads: the three patched copies, release 1.0's floorplan
+# releases 1.0 to 1.3, those of release 1.4, those of release 1.5 and those of release 1.6 in five lanes side by side,
+# each lane's steps in turn, and each sign-off run with a folder of its own
+# the first step builds side by side what more than one lane reads: the four patched copies, release 1.0's floorplan
 # and release 1.3's synthesized netlist
 CI_FIRST ?= ci-first
 CI_SIMULATION ?= test-model test-unit bench bench-sizes eco-bench eco-unit eco2-unit eco2-unit-wrong
@@ -239,14 +239,16 @@ CI_LAYOUT ?= place check-floorplan loop-report equiv early eco-equiv-synth g130-
   g130-loop-placed g130-early eco2-early eco2-equiv-final
 CI_COMPACT ?= eco2-bench eco2-equiv-synth compact-place compact-check-placed compact-loop-placed compact-early
 CI_RELEASE15 ?= compact-eco-equiv-synth compact-eco-unit compact-eco-unit-wrong compact-eco-early-synth compact-eco-bench
-CI_STEPS ?= eco-src eco2-src compact-eco-src $(CI_SIMULATION) $(CI_LAYOUT) $(CI_COMPACT) $(CI_RELEASE15)
+CI_RELEASE16 ?= compact-eco2-equiv-synth compact-eco2-unit compact-eco2-early-synth compact-eco2-bench
+CI_STEPS ?= eco-src eco2-src compact-eco-src compact-eco2-src $(CI_SIMULATION) $(CI_LAYOUT) $(CI_COMPACT) $(CI_RELEASE15) \
+  $(CI_RELEASE16)
 ci:
-	@scripts/run_lanes.sh "$(CI_FIRST)" "$(CI_SIMULATION)" "$(CI_LAYOUT)" "$(CI_COMPACT)" "$(CI_RELEASE15)"
+	@scripts/run_lanes.sh "$(CI_FIRST)" "$(CI_SIMULATION)" "$(CI_LAYOUT)" "$(CI_COMPACT)" "$(CI_RELEASE15)" "$(CI_RELEASE16)"
 # the same steps one after another
 ci-serial:
 	@scripts/run_steps.sh $(CI_STEPS)
 # the patched copies, side by side
-ci-sources: eco-src eco2-src compact-eco-src
+ci-sources: eco-src eco2-src compact-eco-src compact-eco2-src
 
 
 clean:
@@ -980,6 +982,179 @@ compact-eco-equiv-final-run:
 	@$(call equivalence,$(COMPACT_ECO)/9_eco.v,$(COMPACT_ECO)/equiv/final)
 
 LEVEL_weser_rx_compact_eco1 := weser_rx_compact_eco1|weser_rx_compact|compact-eco-gds compact-eco-views compact-eco-read-views|compact-eco-signoff-run|compact-eco-masks compact-eco-scan-sim compact-eco-x-check compact-eco-clock-report compact-eco-loop-report compact-eco-check-floorplan
+
+# release 1.6, the slot writer's word-137 mark and overrun window as a metal-only ECO of release 1.5
+# the patches of releases 1.1, 1.3, 1.5 and 1.6 applied in turn to a copy of the tree
+COMPACT_ECO2 := build/compact_eco2
+COMPACT_ECO2_SRC := $(COMPACT_ECO2)/src
+COMPACT_ECO2_PATCHES := $(sort $(wildcard eco/writer_flags_*.patch))
+COMPACT_ECO2_ALL_PATCHES := $(ECO_PATCHES) $(ECO2_PATCHES) $(COMPACT_ECO_PATCHES) $(COMPACT_ECO2_PATCHES)
+COMPACT_ECO2_RTL_FILES := $(addprefix $(COMPACT_ECO2_SRC)/,$(RTL_FILES))
+$(COMPACT_ECO2)/src.stamp: FORCE
+	$(call stamp,$(COMPACT_ECO2_ALL_PATCHES) $(ECO_TREE),)
+$(COMPACT_ECO2)/src.done: $(COMPACT_ECO2)/src.stamp
+	$(call patched_copy,$(COMPACT_ECO2_SRC),$(COMPACT_ECO2_ALL_PATCHES))
+	touch $@
+$(COMPACT_ECO2)/design.json: $(COMPACT_ECO2)/src.done scripts/eco_design.py
+	python3 scripts/eco_design.py design.json $(COMPACT_ECO2_SRC) --output $@
+.PHONY: compact-eco2-src
+compact-eco2-src: $(COMPACT_ECO2)/design.json
+
+# the patched RTL through the same synthesis as release 1.3, for the proof of the RTL against a netlist
+$(COMPACT_ECO2)/synth.stamp: $(COMPACT_ECO2)/src.done FORCE
+	$(call stamp,$(COMPACT_ECO2_RTL_FILES) $(SYNTH_SCRIPT) $(CONSTRAINTS),$(TOP) $(RTL_INCLUDES) $(PARAMETERS) $(SYNTH_VERSION))
+$(COMPACT_ECO2)/synth/$(TOP).v: RTL_FILES := $(COMPACT_ECO2_RTL_FILES)
+$(COMPACT_ECO2)/synth/$(TOP).v: $(COMPACT_ECO2)/synth.stamp
+	$(call synthesize,$(COMPACT_ECO2)/synth,constraints/func.sdc)
+.PHONY: compact-eco2-synth compact-eco2-equiv-synth
+compact-eco2-synth: $(COMPACT_ECO2)/synth/$(TOP).v
+compact-eco2-equiv-synth: RTL_FILES := $(COMPACT_ECO2_RTL_FILES)
+compact-eco2-equiv-synth: EQUIV_STAGES := $(COMPACT_ECO2)/synth/stages
+compact-eco2-equiv-synth: $(COMPACT_ECO2)/synth/$(TOP).v
+	@$(call equivalence,$(COMPACT_ECO2)/synth/$(TOP).v,$(COMPACT_ECO2)/equiv/synth)
+
+# release 1.6's tests
+.PHONY: compact-eco2-bench compact-eco2-unit
+compact-eco2-bench: $(COMPACT_ECO2)/design.json
+	signoff run $(COMPACT_ECO2_SIGNOFF_CONFIG) --only $(BENCH_CHECKS) $(if $(BENCH_JOBS),-j $(BENCH_JOBS)) \
+	  --out build/signoff/weser_rx_compact_eco2_bench
+
+# the unit tests of release 1.5's copy, in the copy of release 1.6
+COMPACT_ECO2_RTL_CHANGED := $(shell sed -n 's|^+++ b/\(rtl/[^[:space:]]*\).*|\1|p' $(COMPACT_ECO2_ALL_PATCHES))
+COMPACT_ECO2_UNITS := $(sort erased_last $(ECO2_OWN_UNITS) $(patsubst tests/unit/%/files.f,%,\
+  $(if $(COMPACT_ECO2_RTL_CHANGED),$(shell grep -lxF $(addprefix -e ,$(COMPACT_ECO2_RTL_CHANGED)) tests/unit/*/files.f))))
+compact-eco2-unit: $(COMPACT_ECO2)/src.done
+	@mkdir -p $(COMPACT_ECO2)/unit; failed=0; \
+	for unit in $(COMPACT_ECO2_UNITS); do \
+	  log=$(CURDIR)/$(COMPACT_ECO2)/unit/$$unit.log; \
+	  ( cd $(COMPACT_ECO2_SRC) && if [ -f tests/unit/$$unit/gen_vectors.py ]; then \
+	      rm -rf tests/cases/unit_$$unit && python3 tests/unit/$$unit/gen_vectors.py || exit 1; fi && \
+	    $(call unit_test,$${unit},) ) > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && tail -1 $$log | grep -q ': [1-9][0-9]* passed, 0 failed$$'; then \
+	    echo "PASS $$(tail -1 $$log)"; \
+	  else \
+	    echo "FAIL $$unit"; tail -20 $$log | sed 's/^/    /'; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# release 1.6's layout
+# the nets that the change needs are found in release 1.5's netlist by their exact functions, and the cones are mapped
+# onto the spares that release 1.5 left free
+COMPACT_ECO2_MAP := $(COMPACT_ECO2)/map
+COMPACT_ECO2_SIGNOFF_CONFIG := signoff/weser_rx_compact_eco2.toml
+$(COMPACT_ECO2_MAP)/cones.stamp: $(COMPACT_ECO)/9_eco.odb $(COMPACT_ECO_MAP)/map.tcl FORCE
+	$(call stamp,$(COMPACT_ECO)/9_eco.v $(COMPACT_ECO)/9_eco.def $(COMPACT_ECO_MAP)/map.tcl scripts/writer_flags_cones.py \
+	  scripts/eco2_map.py scripts/eco_cones.py,$(SYNTH_VERSION))
+$(COMPACT_ECO2_MAP)/cones.v: $(COMPACT_ECO2_MAP)/cones.stamp
+	$(call netlist_json,$(COMPACT_ECO)/9_eco.v,$(COMPACT_ECO2_MAP)/released.json)
+	python3 scripts/writer_flags_cones.py $(COMPACT_ECO2_MAP)/released.json --earlier-map $(COMPACT_ECO_MAP)/map.tcl --repeaters 4 \
+	  --verilog $@ --description $(COMPACT_ECO2_MAP)/cones.json > $(COMPACT_ECO2_MAP)/cones.log 2>&1 \
+	  || { tail -20 $(COMPACT_ECO2_MAP)/cones.log; exit 1; }
+	@cat $(COMPACT_ECO2_MAP)/cones.log
+# the map step reads the patched netlist only for new flops, of which release 1.6 has none
+$(COMPACT_ECO2_MAP)/map.tcl: $(COMPACT_ECO2_MAP)/cones.v $(COMPACT_ECO2)/synth/$(TOP).v scripts/compact_eco_map.py
+	$(call netlist_json,$(COMPACT_ECO2)/synth/$(TOP).v,$(COMPACT_ECO2_MAP)/patched.json)
+	sed -n 's/^  {\(spare_[a-z_0-9]*\)}.*/\1/p' $(COMPACT_ECO_MAP)/map.tcl > $(COMPACT_ECO2_MAP)/taken.txt
+	$(call synthesize_cells,compact_eco_cones,$(ECO2_SPARE_CELLS),$<,$(COMPACT_ECO2_MAP)/cones_mapped.v)
+	$(call netlist_json,$(COMPACT_ECO2_MAP)/cones_mapped.v,$(COMPACT_ECO2_MAP)/cones_mapped.json,compact_eco_cones)
+	python3 scripts/compact_eco_map.py map $(COMPACT_ECO2_MAP)/cones.json $(COMPACT_ECO2_MAP)/cones_mapped.json \
+	  $(COMPACT_ECO2_MAP)/released.json $(COMPACT_ECO2_MAP)/patched.json $(COMPACT_ECO)/9_eco.def \
+	  --taken $(COMPACT_ECO2_MAP)/taken.txt --net-prefix writer_flags_net --spread --tcl $@ --table $(COMPACT_ECO2_MAP)/map.rst \
+	  > $(COMPACT_ECO2_MAP)/map.log 2>&1 || { tail -20 $(COMPACT_ECO2_MAP)/map.log; exit 1; }
+	@cat $(COMPACT_ECO2_MAP)/map.log
+$(COMPACT_ECO2)/9a_edit.stamp: $(COMPACT_ECO2_MAP)/map.tcl FORCE
+	$(call stamp,$< $(COMPACT_ECO)/9_eco.def $(COMPACT_ECO_STAGE_FILES) flow/compact_eco_edit.tcl,$(PNR_VERSION))
+$(COMPACT_ECO2)/9a_edit.odb: $(COMPACT_ECO2)/9a_edit.stamp
+	$(call route_script,flow/compact_eco_edit.tcl,$(COMPACT_ECO2)/9a_edit.log,$(COMPACT_VARIABLES) FLOW_OUT=$(COMPACT_ECO2) \
+	  FLOW_FROM=$(COMPACT_ECO)/9_eco.odb ECO_MAP=$(COMPACT_ECO2_MAP)/map.tcl)
+$(COMPACT_ECO2)/9b_route.stamp: $(COMPACT_ECO2)/9a_edit.odb FORCE
+	$(call stamp,$(COMPACT_ECO2)/9a_edit.def $(COMPACT_ECO_STAGE_FILES) flow/compact_eco_route.tcl,$(PNR_VERSION))
+$(COMPACT_ECO2)/9b_route.odb: $(COMPACT_ECO2)/9b_route.stamp
+	$(call route_script,flow/compact_eco_route.tcl,$(COMPACT_ECO2)/9b_route.log,$(COMPACT_VARIABLES) FLOW_OUT=$(COMPACT_ECO2) \
+	  FLOW_FROM=$(COMPACT_ECO2)/9a_edit.odb)
+$(COMPACT_ECO2)/9_eco.stamp: $(COMPACT_ECO2)/9b_route.odb FORCE
+	$(call stamp,$(COMPACT_ECO2)/9b_route.def $(COMPACT_ECO2_MAP)/map.tcl $(COMPACT_ECO_STAGE_FILES) flow/compact_eco_final.tcl,$(PNR_VERSION))
+$(COMPACT_ECO2)/9_eco.odb: $(COMPACT_ECO2)/9_eco.stamp
+	$(call route_script,flow/compact_eco_final.tcl,$(COMPACT_ECO2)/9_eco.log,$(COMPACT_VARIABLES) FLOW_OUT=$(COMPACT_ECO2) \
+	  FLOW_FROM=$(COMPACT_ECO2)/9b_route.odb ECO_MAP=$(COMPACT_ECO2_MAP)/map.tcl)
+$(COMPACT_ECO2)/gds.stamp: $(COMPACT_ECO2)/9_eco.odb FORCE
+	$(call stamp,$(COMPACT_ECO2)/9_eco.def flow/gds.py,$(shell $(KLAYOUT) -v))
+$(COMPACT_ECO2)/$(TOP).gds: $(COMPACT_ECO2)/gds.stamp
+	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(COMPACT_ECO2)/9_eco.def -rd gds_file=$@ -rd top=$(TOP) \
+	  > $(COMPACT_ECO2)/gds.log 2>&1 || { tail -20 $(COMPACT_ECO2)/gds.log; exit 1; }
+.PHONY: compact-eco2-map compact-eco2-edit compact-eco2-route compact-eco2 compact-eco2-gds
+compact-eco2-map: $(COMPACT_ECO2_MAP)/map.tcl
+compact-eco2-edit: $(COMPACT_ECO2)/9a_edit.odb
+compact-eco2-route: $(COMPACT_ECO2)/9b_route.odb
+compact-eco2: $(COMPACT_ECO2)/9_eco.odb
+compact-eco2-gds: $(COMPACT_ECO2)/$(TOP).gds
+
+# release 1.6's views, with parasitics for each corner as release 1.4's
+COMPACT_ECO2_VIEWS := $(COMPACT_ECO2)/views
+$(eval $(call view_rules,$(COMPACT_ECO2_VIEWS),$(COMPACT_ECO2)/9_eco.odb,$(COMPACT_ECO2)/$(TOP).gds,$(COMPACT_VARIABLES)))
+COMPACT_ECO2_CORNER_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(COMPACT_ECO2_VIEWS)/$(TOP)_$(corner).spef)
+$(COMPACT_ECO2_CORNER_SPEFS): $(COMPACT_ECO2_VIEWS)/$(TOP)_%.spef: $(COMPACT_ECO2_VIEWS)/$(TOP).spef
+	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT $(SPEF_SCALE_$*) PF/' $< > $@.new && grep -q '^\*C_UNIT $(SPEF_SCALE_$*) PF$$' $@.new && mv $@.new $@
+$(foreach corner,$(VIEW_CORNERS),$(COMPACT_ECO2_VIEWS)/$(TOP)_$(corner).lib): $(COMPACT_ECO2_VIEWS)/$(TOP)_%.lib: $(COMPACT_ECO2_VIEWS)/$(TOP)_%.spef
+COMPACT_ECO2_VIEW_FILES := $(call view_files,$(COMPACT_ECO2_VIEWS)) $(COMPACT_ECO2_CORNER_SPEFS)
+views: $(COMPACT_ECO2_VIEW_FILES)
+
+# its own checks and its sign-off
+COMPACT_ECO2_CHECK := CHECK_OUT=$(COMPACT_ECO2) CHECK_VARIABLES="$(COMPACT_VARIABLES)"
+.PHONY: compact-eco2-views compact-eco2-read-views compact-eco2-signoff-run compact-eco2-early compact-eco2-early-synth \
+  compact-eco2-scan-sim compact-eco2-x-check compact-eco2-clock-report compact-eco2-loop-report compact-eco2-check-floorplan \
+  compact-eco2-masks compact-eco2-picture
+compact-eco2-views: $(COMPACT_ECO2_VIEW_FILES)
+compact-eco2-read-views: $(COMPACT_ECO2_VIEW_FILES) $(COMPACT_ECO_VIEW_FILES)
+	python3 scripts/read_views.py $(COMPACT_ECO2_VIEWS) --config $(COMPACT_ECO2_SIGNOFF_CONFIG) --die-def $(COMPACT_ECO2)/9_eco.def \
+	  --same-lef $(COMPACT_ECO_VIEWS)/$(TOP).lef --corner-spef slow=1.12 typical=1 fast=0.88
+# COMPACT_ECO2_SIGNOFF_OPTIONS, as --record, go to release 1.6's run alone
+COMPACT_ECO2_SIGNOFF_OPTIONS ?=
+compact-eco2-signoff-run: $(COMPACT_ECO2)/design.json $(COMPACT_ECO2)/$(TOP).gds $(COMPACT_ECO)/9_eco.odb
+	signoff run $(COMPACT_ECO2_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) $(COMPACT_ECO2_SIGNOFF_OPTIONS)
+compact-eco2-early: $(COMPACT_ECO2)/design.json $(COMPACT_ECO2)/9a_edit.odb
+	signoff run $(COMPACT_ECO2_SIGNOFF_CONFIG) --early $(COMPACT_ECO2)/9a_edit.def --out build/signoff/weser_rx_compact_eco2_early
+compact-eco2-early-synth: $(COMPACT_ECO2)/design.json $(COMPACT_ECO2)/synth/$(TOP).v
+	signoff run $(COMPACT_ECO2_SIGNOFF_CONFIG) --early $(COMPACT_ECO2)/synth/$(TOP).v \
+	  --out build/signoff/weser_rx_compact_eco2_early_synth
+compact-eco2-scan-sim: $(COMPACT_ECO2)/9_eco.odb
+	@$(MAKE) --no-print-directory scan-sim GATE_NETLIST=$(COMPACT_ECO2)/9_eco.v SCAN_NETLIST=$(COMPACT_ECO2)/9_eco.v \
+	  SCAN_LOG=$(COMPACT)/5_place.log SCANSIM_OUT=build/scansim_compact_eco2
+compact-eco2-x-check: $(COMPACT_ECO2)/9_eco.odb
+	@$(MAKE) --no-print-directory x-check GATE_NETLIST=$(COMPACT_ECO2)/9_eco.v SCANSIM_OUT=build/scansim_compact_eco2 X_CHECK_ID=57520005
+compact-eco2-clock-report: $(COMPACT_ECO2)/9_eco.odb
+	@$(MAKE) --no-print-directory clock-report CLOCK_DESIGN=$(COMPACT_ECO2)/9_eco.odb $(COMPACT_ECO2_CHECK)
+compact-eco2-loop-report: $(COMPACT_ECO2)/9_eco.odb
+	@$(MAKE) --no-print-directory loop-report LOOP_DESIGN=$(COMPACT_ECO2)/9_eco.odb SIGNOFF_CONFIG=$(COMPACT_ECO2_SIGNOFF_CONFIG) \
+	  $(COMPACT_ECO2_CHECK)
+compact-eco2-check-floorplan: $(COMPACT_ECO2)/9_eco.odb
+	@$(MAKE) --no-print-directory check-floorplan CHECK_PLACED=$(COMPACT_ECO2)/9_eco CHECK_FLOORPLAN=$(COMPACT)/3_scan $(COMPACT_ECO2_CHECK)
+
+# release 1.6 against release 1.5 mask by mask: the same placed cells, and changes on Metal1 to Metal5 alone
+compact-eco2-masks: $(COMPACT_ECO2)/$(TOP).gds $(COMPACT_ECO)/$(TOP).gds
+	$(PYTHON_EXE) scripts/mask_compare.py $(COMPACT_ECO)/$(TOP).gds $(COMPACT_ECO2)/$(TOP).gds --allow $(COMPACT_ECO_MASKS) \
+	  > $(COMPACT_ECO2)/masks.log 2>&1 || { cat $(COMPACT_ECO2)/masks.log; exit 1; }
+	@cat $(COMPACT_ECO2)/masks.log
+
+# release 1.6's layout with the spares that it uses marked
+compact-eco2-picture: $(COMPACT_ECO2)/$(TOP)_compact_eco2.png
+$(COMPACT_ECO2)/$(TOP)_compact_eco2.png: $(COMPACT_ECO2)/9_eco.odb $(COMPACT_ECO2_MAP)/map.tcl scripts/layout_picture.py
+	sed -n 's/^  {\(spare_[a-z_0-9]*\)}.*/\1/p' $(COMPACT_ECO2_MAP)/map.tcl > $(COMPACT_ECO2)/used_spares.txt
+	$(PYTHON_EXE) scripts/layout_picture.py $(COMPACT_ECO2)/9_eco.def $@ 800 $(COMPACT_ECO2)/used_spares.txt \
+	  "spares used in release 1.6" > $(COMPACT_ECO2)/picture.log 2>&1 || { tail -20 $(COMPACT_ECO2)/picture.log; exit 1; }
+	@cat $(COMPACT_ECO2)/picture.log
+
+# the patched RTL against release 1.6's final netlist, with the hints of release 1.3's synthesis
+.PHONY: compact-eco2-equiv-final compact-eco2-equiv-final-run
+compact-eco2-equiv-final: $(COMPACT_ECO2)/9_eco.odb $(COMPACT_ECO2)/src.done $(ECO2)/synth/$(TOP).v
+	@$(MAKE) --no-print-directory compact-eco2-equiv-final-run
+compact-eco2-equiv-final-run: RTL_FILES := $(COMPACT_ECO2_RTL_FILES)
+compact-eco2-equiv-final-run: EQUIV_STAGES := $(ECO2)/synth/stages
+compact-eco2-equiv-final-run:
+	@$(call equivalence,$(COMPACT_ECO2)/9_eco.v,$(COMPACT_ECO2)/equiv/final)
+
+LEVEL_weser_rx_compact_eco2 := weser_rx_compact_eco2|weser_rx_compact_eco1|compact-eco2-gds compact-eco2-views compact-eco2-read-views|compact-eco2-signoff-run|compact-eco2-masks compact-eco2-scan-sim compact-eco2-x-check compact-eco2-clock-report compact-eco2-loop-report compact-eco2-check-floorplan
 
 # CI's first step, after every folder that it names is defined
 .PHONY: ci-first

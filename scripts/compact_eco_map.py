@@ -485,11 +485,14 @@ def mapping(args):
                                                  dtype=np.uint64)
                 del pending[name]
 
-    # a mapped gate whose value a released net carries gives way to that net
+    # a mapped gate whose value a released net carries gives way to that net, apart from the buffers that --spread
+    # keeps as repeaters
     reusable = reusable_nets(old, old_signatures, set(places), loads_after, limit)
     reusable = {key: entry for key, entry in reusable.items() if driver_bits[entry] not in affected}
     reused = []
     for name, gate in sorted(gates.items()):
+        if args.spread and eco2_map.is_buffer(gate["type"]):
+            continue
         match = reusable.get(values[gate["out"]].tobytes())
         if match and gate["out"] not in port_of:
             sources[gate["out"]] = ["pin", match[0], match[1]]
@@ -526,9 +529,14 @@ def mapping(args):
         return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
 
     # free spares by type
+    # spares that an earlier ECO took are not free
+    taken = set(open(args.taken).read().split()) if args.taken else set()
+    missing = sorted(taken - set(places))
+    if missing:
+        sys.exit(f"compact_eco_map: spares taken earlier are not in the layout: {missing[:4]}")
     free = {}
     for name, (master, x, y) in sorted(places.items()):
-        if name.startswith("spare_") and "_tie" not in name:
+        if name.startswith("spare_") and "_tie" not in name and name not in taken:
             free.setdefault(master, []).append(name)
 
     def take(master, target, allowed=None):
@@ -624,10 +632,42 @@ def mapping(args):
                 points += output_places(outputs[load])
         return points
 
+    # with --spread, each gate aims at the mean of the pins that it joins, released drivers and loads counted four
+    # times and the other new gates once, so that a chain across the block spreads along its way instead of gathering
+    # at its loads, while the gates at its ends stay by their released pins
+    aims = {}
+    if args.spread:
+        driven_by = {gate["out"]: name for name, gate in gates.items()}
+
+        def fixed_and_free(name):
+            points = []
+            neighbours = []
+            for pin, bit in gates[name]["pins"].items():
+                if pin in OUTPUT_PINS:
+                    continue
+                if bit in driven_by:
+                    neighbours.append(driven_by[bit])
+                elif bit in sources and sources[bit][0] in ("pin", "endpoint", "new"):
+                    points.append(centre(places, sources[bit][1]))
+            for kind, load in gate_loads.get(gates[name]["out"], []):
+                if kind == "gate":
+                    neighbours.append(load)
+                elif outputs[load]["kind"] != "flop":
+                    points += output_places(outputs[load])
+            return [point for point in points if point], neighbours
+
+        joined = {name: fixed_and_free(name) for name in gates}
+        aims = {name: mean(points) if points else None for name, (points, neighbours) in joined.items()}
+        start = mean([aim for aim in aims.values() if aim])
+        aims = {name: aim or start for name, aim in aims.items()}
+        for sweep in range(500):
+            aims = {name: mean(4 * points + [aims[other] for other in neighbours])
+                    for name, (points, neighbours) in joined.items()}
+
     far = {}
     for name in order:
         target = mean(load_points(gates[name]["out"]))
-        assigned[name] = take(gates[name]["type"], target)
+        assigned[name] = take(gates[name]["type"], aims.get(name, target))
         far[name] = distance(centre(places, assigned[name]), target)
 
     # released nets that new pins join stay within the fanout limit, or another net of the value serves
@@ -708,7 +748,14 @@ def mapping(args):
             if words[0] == "new":
                 return "{new {" + assigned[words[1]] + "} " + words[2] + "}"
             return "{" + " ".join("{" + word + "}" for word in words) + "}"
-        return f"compact_eco_net_{bit}"
+        return f"{args.net_prefix}_{bit}"
+
+    # new nets must not meet a released net of the same name, which the edit would join
+    released_names = {entry[0] for entry in old["names"].values()}
+    clashes = sorted(net for net in (f"{args.net_prefix}_{gate['out']}" for gate in gates.values())
+                     if net in released_names)
+    if clashes:
+        sys.exit(f"compact_eco_map: new nets would take released names: {clashes[:4]}")
 
     # nets whose pins change, which the router takes up again
     touched = set()
@@ -882,6 +929,9 @@ def main():
     step.add_argument("--module", default="compact_eco_cones")
     step.add_argument("--fanout-limit", type=int, default=8)
     step.add_argument("--reset-as", help="registers whose reset source a new flop's spare must share, as a regex")
+    step.add_argument("--taken", help="spare cells that an earlier ECO took, one name a line")
+    step.add_argument("--net-prefix", default="compact_eco_net", help="names of the new nets")
+    step.add_argument("--spread", action="store_true", help="place each gate at the mean of all the pins that it joins")
     step.add_argument("--tcl", required=True)
     step.add_argument("--table", required=True)
     args = parser.parse_args()
