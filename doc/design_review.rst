@@ -118,7 +118,8 @@ non-fault from a review of release 1.5's plan and of the sign-off of every level
        first, and a late ``s_axis_tlast`` closes the old frame without counting for the
        next. Writes start at sample 17, about 54,000 cycles into a frame.
      - ``framing``: early, late and missing ``s_axis_tlast``, only the faulty carrier
-       erased.
+       erased in that frame (a missing one also costs the carrier the next frame, as the
+       integration notes give).
    * - S5
      - After a long back-pressure the old drain overwrote the next frame's timing and
        frequency with its own write-back.

@@ -17,8 +17,17 @@ holds ``s_axis_tready`` low for at most 11 cycles after each sample, which the r
 (one sample every 266 cycles) never meets.
 
 Within a frame the twelve ``s_axis_tlast`` beats should arrive within 4,096 cycles of the
-eighth one. A stream whose ``s_axis_tlast`` is missing, early or late loses only its own
-carrier's burst for that frame.
+eighth one. A stream whose ``s_axis_tlast`` is late, or early by less than 16,384 cycles,
+loses only its own carrier's burst for that frame. Two cases cost more:
+
+* A missing ``s_axis_tlast`` costs its carrier that frame's burst and the next frame's. The
+  stream is marked late at the drain that the time-out starts, its next frame's samples
+  fall past the saturated count, and its next ``s_axis_tlast`` only closes the late
+  frame.
+* An ``s_axis_tlast`` more than 16,384 cycles before the other streams' (about five samples
+  early at the real input rate) lets the long time-out drain every carrier before the others
+  have delivered, so all six carriers lose that frame's burst, each with a single erased
+  beat.
 
 Channel decoder
 ---------------
@@ -35,13 +44,15 @@ Clocks and resets
 ``clk`` (115 MHz) comes from the chip's clock generator at the block's southwest corner,
 and ``pclk`` (50 MHz) is asynchronous to it. Inside, ``clk`` reaches the registers about
 2.0 ns after its pin at the slow corner and ``pclk`` about 0.6 ns after its pin (the timing
-models give the earliest and latest arrival at each corner). Each reset is active low,
-may be asserted at any time, alone or with the other, and is released through a two-flop
+models give the earliest and latest arrival at each corner). Each reset is active low, may
+be asserted at any time, alone or with the other, and is released through a two-flop
 synchronizer in its own domain, so its release needs no timing at the chip beyond the bound
-of one core period that the constraints give. ``s_axis_tready`` rises two ``clk``
-edges after ``rst_n`` rises, each stream's samples count from its first ``s_axis_tlast``
-after that, and APB accesses succeed about 14 ``pclk`` cycles after the release. A reset of the APB side alone does not disturb the
-soft-bit stream. Software must expect ``pslverr`` on any access while the core is in reset.
+of one core period that the constraints give. ``s_axis_tready`` rises at the third ``clk``
+edge after ``rst_n`` rises, so the first sample can be accepted at the fourth, and each
+stream's samples count from its first ``s_axis_tlast`` after that. APB accesses succeed
+once the core is ready, 6 to 8 ``pclk`` cycles after the release (10 to 12 when ``presetn``
+is released with it). A reset of the APB side alone does not disturb the soft-bit stream.
+Software must expect ``pslverr`` on any access while the core is in reset.
 
 Pins and port budgets
 ---------------------
@@ -201,12 +212,13 @@ Release 1.3
 
 Release 1.3 tells the firmware when a slot drain misses the decoder's window of 2,000
 cycles. ``STATUS`` bit 2 is set while ``DRAIN_MAX`` holds a figure above 2,000, and ``irq``
-is now also high while that bit is set, so the interrupt handler reads ``STATUS`` as well as
-the error bank's ``valid_summary`` to find the source. A write to ``DRAIN_MAX`` clears both.
-``ID`` and the low word of ``vendor_n_imp_id`` read 0x5752_0003. A drain that is still
-running when the next frame's last ``s_axis_tlast`` is accepted is counted from that later
-handshake, as ``DRAIN_MAX`` has counted since release 1.0, so such a drain sets the bit only
-if its remainder passes 2,000 cycles; it takes a decoder stall of more than one frame.
+is now also high while that bit is set, so the interrupt handler reads ``STATUS`` as well
+as the error bank's ``valid_summary`` to find the source. A write to ``DRAIN_MAX`` with a
+``pstrb`` bit set clears both. ``ID`` and the low word of ``vendor_n_imp_id`` read
+0x5752_0003. A drain that is still running when the next frame's last ``s_axis_tlast`` is
+accepted is counted from that later handshake, as ``DRAIN_MAX`` has counted since release
+1.0, so such a drain sets the bit only if its remainder passes 2,000 cycles; it takes a
+decoder stall of more than one frame.
 
 The change is a metal-only ECO on release 1.1's layout. Every cell of release 1.1, with its
 place and size, stays as it is, spare cells and fill included, so the chip keeps release

@@ -48,10 +48,11 @@ Both AXI4-Stream ports follow the AXI4-Stream handshake: a beat moves in a cycle
 ``pready`` and ``pslverr`` are high only in the cycle that ends a transfer, and low
 whenever ``psel`` is low.
 
-While the core is in reset (``rst_n`` low, and until two ``clk`` edges after its
-release) ``s_axis_tready`` and ``m_axis_tvalid`` are low and ``irq`` is low. The slice
-accepts at most one sample in any 12 consecutive cycles and drops the samples of a stream
-until that stream's first ``s_axis_tlast`` after a core reset.
+While the core is in reset (``rst_n`` low, and until the second ``clk`` edge after its
+release) ``s_axis_tready``, ``m_axis_tvalid`` and ``irq`` are low. ``s_axis_tready`` rises
+at the third ``clk`` edge after ``rst_n`` rises, so the first sample can be accepted at the
+fourth. The slice accepts at most one sample in any 12 consecutive cycles and drops the
+samples of a stream until that stream's first ``s_axis_tlast`` after a core reset.
 
 Soft-bit stream
 ~~~~~~~~~~~~~~~
@@ -83,10 +84,13 @@ offset   name              access  content (reset value)
                                    missed [2], ``taps_valid`` [13:8], ``timing_valid``
                                    [21:16] (0)
 0x00C    ``FRAMES``        RO      drains started since reset, wraps (0)
-0x010    ``ERASED``        RO      bursts erased since reset, wraps (0)
-0x014    ``DRAIN_MAX``     RW      largest slot drain in cycles since cleared; any write clears (0)
+0x010    ``ERASED``        RO      bursts erased since reset, wraps; counts each erased burst
+                                   once, at the edge that follows the handshake of its last
+                                   beat (0)
+0x014    ``DRAIN_MAX``     RW      largest slot drain in cycles since cleared; any write with
+                                   a ``pstrb`` bit set clears (0)
 0x018    ``LOST``          RW      events lost (queue full or no record), saturates at 65,535;
-                                   any write clears (0)
+                                   any write with a ``pstrb`` bit set clears (0)
 0x01C    ``ERASED_LAST``   RO      carrier ``i`` erased in the last drain [i] for i = 0 to 5,
                                    frame number of that drain [31:16] (0)
 =======  ================  ======  ==============================================================
@@ -97,8 +101,17 @@ release 1.0, 2 for release 1.1 and for release 1.2 (a speed grade of release 1.1
 for release 1.5. ``ERASED_LAST`` exists from release 1.1; release 1.0 reads zero at its
 offset. ``STATUS`` bit [2] exists from release 1.3; earlier releases read it as 0.
 
+In ``STATUS``, ``timing_valid`` [c] sets when the correlator writes carrier ``c``'s result
+and clears at the edge that follows the handshake of carrier ``c``'s last beat.
+``taps_valid`` [c] sets at the end of carrier ``c``'s write-back and clears only with a
+core reset.
+
 The slot drain counts cycles from the handshake of the frame's last ``s_axis_tlast`` to the
-acceptance of the frame's last soft-bit beat.
+acceptance of the frame's last soft-bit beat. Every ``s_axis_tlast`` handshake of carriers 0
+to 5 restarts the count, a stream's first after a core reset and one that closes a late
+frame included. Those of carriers 6 and 7 (``s_axis_tuser[2:0]`` of 6 or 7) do not. From
+release 1.5 a handshake that overtakes a running drain defers its restart (Overtaken drain,
+below).
 
 ``ERASED_LAST`` describes the most recently completed drain. Bit ``i`` equals the erased
 flag (``m_axis_tuser[11]``) of carrier ``i``'s last beat in that drain. It is therefore set
@@ -122,7 +135,7 @@ of the drain's start. ``STATUS`` bit [2], drain window missed, is 1 exactly whil
   ``m_axis_tlast`` high), when the drain has ended, and the same edge as ``ERASED_LAST``. A
   drain of 2,000 cycles never sets it, and one of 2,001 does. A core access one cycle after
   that handshake (the setting cycle) still reads the earlier value, 0.
-* it stays set until a write to ``DRAIN_MAX`` (which clears ``DRAIN_MAX``) or a core reset.
+* it stays set until a write that clears ``DRAIN_MAX``, or a core reset.
   A write that meets the setting edge is applied first, then the drain's figure, so the
   bit then reads 1, as ``DRAIN_MAX`` reads that drain's figure.
 * a drain cut short by a core reset never sets it: the reset clears ``DRAIN_MAX`` and the

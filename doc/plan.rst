@@ -143,7 +143,8 @@ The filter keeps, for each stream, a sample count and a ``synced`` flag. The slo
 * A ``s_axis_tlast`` ends the stream's frame. If the stream is ``late`` (see below), it
   only clears ``late`` and restarts the count, and the frame is not counted as delivered.
   Otherwise it sets ``delivered``, and the frame's count is good only when it is exactly
-  510. The count restarts at 0.
+  510. The count restarts at 0. A stream that ends two frames before a drain is judged by
+  the later one.
 
 The drain of the current frame starts when any of these holds:
 
@@ -151,21 +152,29 @@ The drain of the current frame starts when any of these holds:
 * 4,096 cycles have passed since the eighth stream set ``delivered`` (short time-out);
 * 16,384 cycles have passed since the first stream set ``delivered`` (long time-out).
 
-The drain also waits until the filter and the writer are idle and the correlator is idle.
+The drain also waits until the filter and the writer are idle and the correlator is idle. A
+stream sets ``delivered`` 15 cycles after its ``s_axis_tlast`` handshake, and the drain
+then waits up to three cycles for a sample in the filter and writer. With the drain's start
+counted as under Drain cycle count, the short time-out therefore starts the drain 4,112 to
+4,115 cycles after the handshake of the eighth stream to set ``delivered``, and the long
+time-out 16,400 to 16,403 cycles after that of the first, or later while the correlator or
+an earlier drain is still running.
+
 At the drain's start every synced stream that has neither ``delivered`` nor closed a
 ``late`` frame since the previous drain is marked ``late``. All ``delivered`` flags clear
 and the frame number advances. A stream that closed a late frame is not marked again,
-because its samples already belong to the next frame. A carrier is erased by framing
-when either of its streams was not delivered, or delivered a count other than 510. An
-erased carrier produces one output beat and is logged with error code ``FRAMING``.
+because its samples already belong to the next frame. The ``s_axis_tlast`` of a stream
+marked ``late`` closes the late frame when its handshake comes after the drain's start or
+up to 15 cycles before it. A carrier is erased by framing when either of its streams was
+not delivered, or delivered a count other than 510. An erased carrier produces one output
+beat and is logged with error code ``FRAMING``.
 
-At the real input rate the twelve ``s_axis_tlast`` beats of a frame arrive within one
-round of 3,194 cycles. An early ``s_axis_tlast`` (508 samples) erases only its own carrier,
+At the real input rate the twelve ``s_axis_tlast`` beats of a frame arrive within one round
+of 3,194 cycles. An early ``s_axis_tlast`` (508 samples) erases only its own carrier,
 because the short time-out runs from the eighth ``s_axis_tlast`` and not the first. A
-missing ``s_axis_tlast`` lets the short time-out start the drain 4,096 cycles after the
-eighth stream. A late one (512 samples) finds its stream marked ``late``, so it closes the
-old frame and does not count for the next one. The long time-out covers the case in which
-fewer than eight streams deliver.
+missing ``s_axis_tlast`` leaves the drain to the short time-out. A late one (512 samples)
+finds its stream marked ``late``, so it closes the old frame and does not count for the
+next one. The long time-out covers the case in which fewer than eight streams deliver.
 
 Overrun. A carrier's burst is pending from the drain's start until its drain ends (its
 last beat has been accepted). A buffer write into a carrier's region erases that carrier's
@@ -188,14 +197,25 @@ Training correlator
 -------------------
 
 The correlator ``corr`` finds each carrier's timing offset, frequency offset and the
-carrier phase of each branch from the midamble. It runs once per carrier and frame, as
-soon as both streams of that carrier have written word 137 (that is, after their input
-sample 283) and no drain is active. Carriers are served in increasing order among those
-ready. If a drain is still active (long back-pressure) when a carrier becomes ready, the
-correlator skips that carrier for this frame. A carrier without a correlator result from
-its own frame is erased at the drain with error code ``NO_TIMING``. The correlator is
-clocked through its own clock gate, and it reads the buffers through the same read path as
-the engine, which has its own gate enabled while either of them runs.
+carrier phase of each branch from the midamble. It runs for a carrier as soon as both
+streams of that carrier have written word 137 (that is, after their input sample 283) and
+no drain is active. A stream's mark is set by its write of word 137 and cleared by its
+``s_axis_tlast``, and a carrier is ready when the second of its two marks sets. Carriers
+are served in increasing order among those ready. If a drain is still active (long
+back-pressure) when a carrier becomes ready, the correlator skips that carrier for this
+frame. A carrier without a correlator result from its own frame is erased at the drain. The
+correlator is clocked through its own clock gate, and it reads the buffers through the same
+read path as the engine, which has its own gate enabled while either of them runs.
+
+A carrier's run takes 296 cycles from the cycle in which the correlator takes the carrier
+to the cycle in which it writes the result, both included, and ``STATUS`` bit 1 is set in
+all but the first. The run takes one cycle more for each bit by which the CORDIC shifts its
+input (``s`` below), and one more for each buffer write into the carrier's two buffers while
+it runs (the four streams of its pair write there), since such a write stops the whole
+correlator for its cycle. The next ready carrier is taken in the
+cycle after the result is written. A drain that falls due waits until the correlator is
+idle and no carrier is ready, and then starts two cycles after the last result is written,
+so six runs in a row can hold it for about 1,800 cycles.
 
 Midamble. The burst carries the 22-bit training sequence
 ``1101000011101001110100`` on burst symbols 110 to 120. The dibit of a symbol sets its
@@ -362,6 +382,9 @@ code      5    7    7    7    3    1    7    1    5    7    7
 4. Write back the feedforward taps and both feedback sets, unless the burst was erased, in
    which case the stored state is left as it was.
 
+A slot without a burst is processed and written back like any other, and the next burst
+trains from its taps.
+
 State memory. ``u_state_ram`` (64 x 64) holds eight words for each carrier ``c`` at
 ``8c`` to ``8c + 7``. Taps are stored as I in the low half and Q in the high half.
 
@@ -409,9 +432,11 @@ carrier erased before its drain      1
 
 The last beat's handshake comes ``11 FF_TAPS + 1613`` cycles after the drain starts when
 ``m_axis_tready`` stays high (1,635 at ``FF_TAPS`` = 2). The drain starts 19 cycles after
-the last ``s_axis_tlast`` handshake at the earliest and 20 at the latest, so the slot drain
-figure is at most 1,655 cycles at ``FF_TAPS`` = 2 and 1,677 at 4, against the 2,000-cycle
-window. Throughput depends on ``FF_TAPS`` only through the load and write-back.
+the last ``s_axis_tlast`` handshake when that beat's sample writes a buffer word (an odd
+sample from 17 to 509), and 17 cycles after it when the sample writes none (an even sample,
+or one past 509 in a late frame). The slot drain figure is at most 1,655 cycles at
+``FF_TAPS`` = 2 and 1,677 at 4, against the 2,000-cycle window. Throughput depends on
+``FF_TAPS`` only through the load and write-back.
 
 Soft demapper
 -------------
@@ -476,12 +501,13 @@ and the lost-event counter counts it. This is the hierarchy UEC > UED > CE of th
 section.
 
 Events have three sources: the buffer reads (up to two in a cycle, one for each branch),
-the writer (``OVERRUN``) and the engine's sequencer, which logs ``FRAMING`` or, failing
-that, ``NO_TIMING`` when it reaches an erased carrier. They can all arrive in one cycle.
-They enter a four-entry queue in the order: lower buffer index first, then the writer,
-then the sequencer. In each cycle the bank first takes the oldest entry, then that cycle's
-arrivals enter while there is room. A full queue drops an event and counts
-it as lost.
+the writer (``OVERRUN``) and the engine's sequencer. When the sequencer reaches an erased
+carrier it logs ``FRAMING`` for a carrier erased by its count, else ``NO_TIMING`` for one
+without a correlator result. A carrier erased only by an overrun is logged by the writer
+alone. The events can all arrive in one cycle. They enter a four-entry queue in the order:
+lower buffer index first, then the writer, then the sequencer. In each cycle the bank first
+takes the oldest entry, then that cycle's arrivals enter while there is room. A full queue
+drops an event and counts it as lost.
 
 The interrupt ``irq`` is high while any valid record has a class whose signalling is
 enabled in its control register. By reset UED and UEC signal and CE does not.
@@ -497,9 +523,11 @@ APB crossing. The bridge holds address, data and direction stable and raises a l
 request. Two ``sync2`` flops bring it into ``clk``. The core acts once on a rising request
 edge and raises a level acknowledge, which returns through two ``sync2`` flops. The bridge
 then completes the transfer (``pready``) and drops the request, and the core drops the
-acknowledge when it sees the request low. A request is raised only while the acknowledge
-is seen low. A single access ends in the fifth or sixth ``pclk`` cycle, setup phase included, and
-back-to-back accesses take 6 to 7 ``pclk`` cycles each.
+acknowledge when it sees the request low. A request is raised only while the acknowledge is
+seen low. The register block answers in the cycle of the access. A single access therefore
+ends in the fourth ``pclk`` cycle, setup phase included, when the first ``clk`` edge after
+the request rises comes within 2.6 ns of it (about a third of accesses), and otherwise in
+the fifth. Back-to-back accesses take 6 to 8 ``pclk`` cycles each.
 
 Each domain's handshake flops are cleared asynchronously by that domain's own reset only.
 The other domain's reset arrives as a synchronized level. The core's ready state crosses
@@ -516,12 +544,12 @@ Reset of the core alone (``rst_n``). The core's registers, records, flags and pi
 clear and ``s_axis_tready`` is low. No soft bit leaves (``m_axis_tvalid`` is low). The
 macros keep their contents, but the state memory's ``taps_valid`` flags clear, and every
 stream must see ``s_axis_tlast`` again before its samples count. The APB bridge answers an
-access at once with ``pslverr`` until the core is ready again, about 14 ``pclk`` cycles after
-the release. A
-transfer in flight when ``rst_n`` asserts ends with ``pslverr`` and has no effect after
-the release. The exception is an access that the core had already performed and whose
-acknowledge was already crossing: the bridge learns of the reset two ``pclk`` edges later,
-so that access ends normally, and the reset then clears what it wrote.
+access at once with ``pslverr`` until the core is ready again, 6 to 8 ``pclk`` cycles after
+the release (10 to 12 when ``presetn`` is released with it). A transfer in flight when
+``rst_n`` asserts ends with ``pslverr`` and has no effect after the release. The exception
+is an access that the core had already performed and whose acknowledge was already
+crossing: the bridge learns of the reset two ``pclk`` edges later, so that access ends
+normally, and the reset then clears what it wrote.
 
 Reset of the APB side alone (``presetn``). The bridge clears, ``pready`` is low and
 ``pslverr`` low. The core keeps processing samples and producing soft bits, and it keeps
@@ -535,13 +563,17 @@ scan path. Full scan covers every flop in eight chains: chains 0 to 6 on ``clk``
 7 on ``pclk``. No chain ends on a synchronizer's first stage. Until the chains are
 stitched, ``scan_out`` is tied low.
 
-Clock gates are ``clk_gate`` instances (``sg13g2_slgcp_1``), one level deep, fed by the free
-``clk`` or ``pclk``. ``scan_en`` is the test enable of every gate. Each register group that
-holds its value in most cycles sits behind a gate whose enable is the group's load condition,
-so the group has no enable multiplexers. A gate over flops with an asynchronous reset is also
-enabled while that reset is asserted. Those flops then clear at a clock edge as well, which a
-simulation that starts with the reset already low needs. The flop counts are those of the
-synthesized netlist at ``FF_TAPS`` = 2.
+Clock gates are ``clk_gate`` instances (``sg13g2_slgcp_1``), one level deep, fed by the
+free ``clk`` or ``pclk``. ``scan_en`` is the test enable of every gate. Each register group
+that holds its value in most cycles sits behind a gate whose enable is the group's load
+condition, so the group has no enable multiplexers. A gate over flops with an asynchronous
+reset is also enabled while that reset is asserted. Those flops then clear at a clock edge
+as well, which a simulation that starts with the reset already low needs. The correlator's
+gate (``u_corr.u_gate``) and the demapper's (``u_demap.u_clock_gate``) are the exceptions.
+Their enables have no reset term, so their flops clear by the reset's level alone, and a
+two-state simulation that starts with the synchronized reset already low keeps their start
+values (the correlator's carrier can then hold 6 or 7, and its assertion fires). The flop
+counts are those of the synthesized netlist at ``FF_TAPS`` = 2.
 
 =======================================  ==========================================  =====
 gates                                    registers and enable                        flops

@@ -182,8 +182,8 @@ a clean checkout of the release commit, and in R21. R18 passed every check but r
 
 It tells the firmware when a slot drain misses the decoder's window of 2,000 cycles.
 ``STATUS`` bit 2 is 1 exactly while ``DRAIN_MAX`` holds a figure above 2,000 and sets at the
-edge at which ``DRAIN_MAX`` takes that figure. A write to ``DRAIN_MAX`` or a core reset
-clears it, ``irq`` is also high while it is set, and ``ID`` and the low word of
+edge at which ``DRAIN_MAX`` takes that figure. A write to ``DRAIN_MAX`` with a ``pstrb`` bit
+set or a core reset clears it, ``irq`` is also high while it is set, and ``ID`` and the low word of
 ``vendor_n_imp_id`` read 0x5752_0003 (``doc/interface.rst``). The RTL, testbench and unit test
 changes are the patches ``eco/drain_window_*.patch``, which ``make`` applies after release
 1.1's to a copy of the tree under ``build/eco2/src``. ``rtl/``, ``tb/``, ``model/`` and
