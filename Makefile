@@ -239,7 +239,7 @@ CI_LAYOUT ?= place check-floorplan loop-report equiv early eco-equiv-synth g130-
   g130-loop-placed g130-early eco2-early eco2-equiv-final
 CI_COMPACT ?= eco2-bench eco2-equiv-synth compact-place compact-check-placed compact-loop-placed compact-early
 CI_RELEASE15 ?= compact-eco-equiv-synth compact-eco-unit compact-eco-unit-wrong compact-eco-early-synth compact-eco-bench
-CI_RELEASE16 ?= compact-eco2-equiv-synth compact-eco2-unit compact-eco2-early-synth compact-eco2-bench
+CI_RELEASE16 ?= compact-eco2-equiv-synth compact-eco2-unit compact-eco2-unit-wrong compact-eco2-early-synth compact-eco2-bench
 CI_STEPS ?= eco-src eco2-src compact-eco-src compact-eco2-src $(CI_SIMULATION) $(CI_LAYOUT) $(CI_COMPACT) $(CI_RELEASE15) \
   $(CI_RELEASE16)
 ci:
@@ -1014,7 +1014,7 @@ compact-eco2-equiv-synth: $(COMPACT_ECO2)/synth/$(TOP).v
 	@$(call equivalence,$(COMPACT_ECO2)/synth/$(TOP).v,$(COMPACT_ECO2)/equiv/synth)
 
 # release 1.6's tests
-.PHONY: compact-eco2-bench compact-eco2-unit
+.PHONY: compact-eco2-bench compact-eco2-unit compact-eco2-unit-wrong
 compact-eco2-bench: $(COMPACT_ECO2)/design.json
 	signoff run $(COMPACT_ECO2_SIGNOFF_CONFIG) --only $(BENCH_CHECKS) $(if $(BENCH_JOBS),-j $(BENCH_JOBS)) \
 	  --out build/signoff/weser_rx_compact_eco2_bench
@@ -1037,6 +1037,22 @@ compact-eco2-unit: $(COMPACT_ECO2)/src.done
 	  fi; \
 	done; \
 	[ $$failed -eq 0 ]
+
+# the slot writer's unit test on release 1.5's slot writer, with only its port renamed, must fail: rule A's checks
+# fail there, while rule B's change lies in the port's source at the top, which the bench checks
+compact-eco2-unit-wrong: $(COMPACT_ECO2)/src.done $(COMPACT_ECO)/src.done
+	@rm -rf $(COMPACT_ECO2)/wrong && mkdir -p $(COMPACT_ECO2)/wrong && cp -r $(COMPACT_ECO2_SRC)/. $(COMPACT_ECO2)/wrong/ && \
+	sed 's/burst_done/burst_formed/g' $(COMPACT_ECO_SRC)/rtl/slot_wr.sv > $(COMPACT_ECO2)/wrong/rtl/slot_wr.sv && \
+	( cd $(COMPACT_ECO2)/wrong && python3 tests/unit/slot_wr/gen_vectors.py && $(call unit_test,slot_wr,) ) \
+	  > $(COMPACT_ECO2)/wrong.log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] && tail -1 $(COMPACT_ECO2)/wrong.log | grep -q ': [1-9][0-9]* passed, 0 failed$$'; then \
+	  echo "MISSED release 1.5's slot writer: $$(tail -1 $(COMPACT_ECO2)/wrong.log)"; exit 1; \
+	fi; \
+	if ! grep -qE ': [0-9]+ passed, [1-9][0-9]* failed' $(COMPACT_ECO2)/wrong.log; then \
+	  echo "release 1.5's slot writer did not run:"; tail -5 $(COMPACT_ECO2)/wrong.log; exit 1; \
+	fi; \
+	echo "caught release 1.5's slot writer: $$(grep -m1 -E 'window_ready|overrun_erase|wr_ev' $(COMPACT_ECO2)/wrong.log | cut -c1-120);" \
+	  "$$(grep -E ': [0-9]+ passed, [0-9]+ failed' $(COMPACT_ECO2)/wrong.log | tail -1)"
 
 # release 1.6's layout
 # the nets that the change needs are found in release 1.5's netlist by their exact functions, and the cones are mapped
