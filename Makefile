@@ -1076,7 +1076,7 @@ $(COMPACT_ECO2_MAP)/map.tcl: $(COMPACT_ECO2_MAP)/cones.v $(COMPACT_ECO2)/synth/$
 	$(call netlist_json,$(COMPACT_ECO2_MAP)/cones_mapped.v,$(COMPACT_ECO2_MAP)/cones_mapped.json,compact_eco_cones)
 	python3 scripts/compact_eco_map.py map $(COMPACT_ECO2_MAP)/cones.json $(COMPACT_ECO2_MAP)/cones_mapped.json \
 	  $(COMPACT_ECO2_MAP)/released.json $(COMPACT_ECO2_MAP)/patched.json $(COMPACT_ECO)/9_eco.def \
-	  --taken $(COMPACT_ECO2_MAP)/taken.txt --net-prefix writer_flags_net --spread --tcl $@ --table $(COMPACT_ECO2_MAP)/map.rst \
+	  --taken $(COMPACT_ECO2_MAP)/taken.txt --net-prefix writer_flags_net --spread --near beat_last_gate=_061557_ --near beat_last_repeater_0=_061557_ --tcl $@ --table $(COMPACT_ECO2_MAP)/map.rst \
 	  > $(COMPACT_ECO2_MAP)/map.log 2>&1 || { tail -20 $(COMPACT_ECO2_MAP)/map.log; exit 1; }
 	@cat $(COMPACT_ECO2_MAP)/map.log
 $(COMPACT_ECO2)/9a_edit.stamp: $(COMPACT_ECO2_MAP)/map.tcl FORCE

@@ -486,12 +486,13 @@ def mapping(args):
                 del pending[name]
 
     # a mapped gate whose value a released net carries gives way to that net, apart from the buffers that --spread
-    # keeps as repeaters
+    # keeps as repeaters and the gates that --near places
     reusable = reusable_nets(old, old_signatures, set(places), loads_after, limit)
     reusable = {key: entry for key, entry in reusable.items() if driver_bits[entry] not in affected}
     reused = []
+    kept = {pair.split("=")[0] for pair in args.near or []}
     for name, gate in sorted(gates.items()):
-        if args.spread and eco2_map.is_buffer(gate["type"]):
+        if args.spread and (eco2_map.is_buffer(gate["type"]) or name in kept):
             continue
         match = reusable.get(values[gate["out"]].tobytes())
         if match and gate["out"] not in port_of:
@@ -660,8 +661,15 @@ def mapping(args):
         aims = {name: mean(points) if points else None for name, (points, neighbours) in joined.items()}
         start = mean([aim for aim in aims.values() if aim])
         aims = {name: aim or start for name, aim in aims.items()}
+        held = {}
+        for pair in args.near or []:
+            name, cell = pair.split("=")
+            if name not in gates or cell not in places:
+                sys.exit(f"compact_eco_map: --near {pair} names no mapped gate or no placed cell")
+            held[name] = centre(places, cell)
+        aims.update(held)
         for sweep in range(500):
-            aims = {name: mean(4 * points + [aims[other] for other in neighbours])
+            aims = {name: held.get(name) or mean(4 * points + [aims[other] for other in neighbours])
                     for name, (points, neighbours) in joined.items()}
 
     far = {}
@@ -932,6 +940,7 @@ def main():
     step.add_argument("--taken", help="spare cells that an earlier ECO took, one name a line")
     step.add_argument("--net-prefix", default="compact_eco_net", help="names of the new nets")
     step.add_argument("--spread", action="store_true", help="place each gate at the mean of all the pins that it joins")
+    step.add_argument("--near", action="append", metavar="GATE=CELL", help="with --spread, a mapped gate aimed at a placed cell")
     step.add_argument("--tcl", required=True)
     step.add_argument("--table", required=True)
     args = parser.parse_args()

@@ -183,7 +183,12 @@ def main():
     def least_loaded(found):
         return min((bit for bit, inverted in found if not inverted), key=lambda bit: (len(loads.get(bit, [])), bit))
 
-    beat_last_in = add_input(pin_words(least_loaded(beat_last)))
+    # the released beat_last gate already drives a long wire east, so a copy of it, placed beside it, starts the
+    # way west; the copy reads the same inputs
+    beat_last_bit = least_loaded(beat_last)
+    beat_last_cell = old["cells"][drivers[beat_last_bit][0]]
+    beat_last_pins = {label: add_input(pin_words(bit)) for label, (bit, direction) in sorted(beat_last_cell["pins"].items())
+                      if direction == "input"}
     y_valid_in = add_input(pin_words(least_loaded(y_valid)))
     carrier_in = [add_input(["pin", register(old, re.escape(SEQUENCER) + rf"carrier_q\[{index}\]\$.*"), "Q"])
                   for index in range(3)]
@@ -260,7 +265,10 @@ def main():
     lines.append(");")
     lines.append("  wire [2:0] carrier = {" + ", ".join(reversed(carrier_in)) + "};")
     # beat_last comes from the far side of the block, so it crosses in buffered steps
-    beat_last_wire = beat_last_in
+    lines.append("  wire beat_last_copy;")
+    lines.append(f"  {beat_last_cell['type']} beat_last_gate (" + ", ".join(
+        f".{label}({name})" for label, name in beat_last_pins.items()) + f", .{drivers[beat_last_bit][1]}(beat_last_copy));")
+    beat_last_wire = "beat_last_copy"
     for index in range(args.repeaters):
         lines.append(f"  wire beat_last_{index};")
         lines.append(f"  sg13g2_buf_2 beat_last_repeater_{index} (.A({beat_last_wire}), .X(beat_last_{index}));")

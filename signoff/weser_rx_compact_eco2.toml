@@ -33,11 +33,11 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# the nets whose pins the mapping changes: 22 new, 11 ties of the used spares and 18 released nets (11 that the new
+# the nets whose pins the mapping changes: 23 new, 12 ties of the used spares and 21 released nets (14 that the new
 # gates read, the 6 burst_done nets that hand loads to the new nets, and release 1.5's ID net, which loses its load)
 [[goal]]
 figure = "nets_rerouted"
-max = 51
+max = 56
 
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
