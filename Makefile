@@ -206,7 +206,7 @@ LEVEL_weser_rx_130 := weser_rx_130|weser_rx_eco1|g130-gds g130-views g130-read-v
 LEVEL_weser_rx_eco2 := weser_rx_eco2|weser_rx_eco1|eco2-gds eco2-views eco2-read-views|eco2-signoff-run|eco2-masks \
   eco2-scan-sim eco2-x-check eco2-clock-report eco2-loop-report eco2-check-floorplan
 # the levels come in families, each a call of its own that builds every database its levels read: release 1.0 with
-# its ECOs, the compact derivative with its ECO, and the grade; FAMILY names one, and without it they run in turn
+# its ECOs, the compact derivative with its ECOs, and the grade; FAMILY names one, and without it they run in turn
 FAMILY_base := weser_rx weser_rx_eco1 weser_rx_eco2
 FAMILY_compact := weser_rx_compact weser_rx_compact_eco1 weser_rx_compact_eco2
 FAMILY_grade := weser_rx_130

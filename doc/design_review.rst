@@ -10,7 +10,8 @@ records) after run R03, G1 to G3 from a review of release 1.0 after run R07, whi
 rebuilt it once more from a clean checkout, H1 and H2 from a review of release 1.1 after
 run R10, I1 to I5 from the work on release 1.3 up to its closing run, and C1 and C2 from a
 review of the plan of release 1.4, the compact derivative, and K1 to K4 with one checked
-non-fault from a review of release 1.5's plan and of the sign-off of every level. Run names refer to the testbench runs listed in
+non-fault from a review of release 1.5's plan and of the sign-off of every level, and L1
+to L4 from the work on release 1.6. Run names refer to the testbench runs listed in
 ``tb/README.rst`` and to the project's own scripts.
 
 .. list-table::
@@ -404,3 +405,60 @@ non-fault from a review of release 1.5's plan and of the sign-off of every level
        unit run); the drain-window unit test (``make compact-eco-unit``) and the bench
        (``make compact-eco-bench``) at 2,000 and 2,001 cycles, with and without an
        overtake: passed in R25, with the assertion held in every run.
+   * - L1
+     - A frame whose ``s_axis_tlast`` falls on sample 283, the beat that writes word 137,
+       cost its carrier the next frame's burst. The write stage set the stream's mark one
+       cycle after the beat, while the beat's tlast cleared it in its own cycle, so the mark
+       outlived the frame, the next write of word 137 made no rising edge of
+       ``window_ready``, the correlator never ran, and the burst was erased with
+       ``NO_TIMING``.
+     - high
+     - A beat that carries ``s_axis_tlast`` writes ``pend_window`` as 0 (release 1.6). The
+       plan states the mark's set and clear and the case of one beat doing both.
+     - ``mark_pair``, ``mark_late`` and ``mark_apart`` in the bench's ``framing`` run fail
+       on release 1.5's RTL (``STATUS`` read 0x003f3f00 against 0x003e0000, or carrier 0's
+       single erased beat 0x800 with the reads left out) and pass on release 1.6's at
+       ``FF_TAPS`` 2, 3 and 4; the slot writer's unit test fails 3,631 checks on release
+       1.5's slot writer (``make compact-eco2-unit-wrong``) and passes on release 1.6's.
+   * - L2
+     - A buffer write after a burst's last beat was formed and before the cycle after its
+       handshake was logged as ``OVERRUN`` with ``irq``, while the burst left with erased 0,
+       uncounted in ``ERASED`` and with its ``ERASED_LAST`` bit 0: the writer kept the
+       carrier pending until ``burst_done``, and the engine fixes the flag when it forms the
+       beat.
+     - high
+     - The writer's pending window and kept flag end at ``burst_formed``, the cycle in which
+       the engine hands the last beat to the demapper; a later write by a delivered stream
+       erases the next burst. The plan's overrun paragraph and the interface's overrun
+       window state it.
+     - ``held``, ``free 1`` and ``free 2`` in the bench's ``backpressure`` run fail on
+       release 1.5's RTL (``irq`` high, a record where none is expected) and pass on
+       release 1.6's; ``held early``, ``free 0`` and ``free 3`` check the window's edges;
+       the slot writer's unit test checks writes a cycle before, at and after
+       ``burst_formed`` and a delivered stream's write in between. One flag a carrier
+       cannot mark two bursts at once (release notes, release 1.6, known limit).
+   * - L3
+     - The mapping of release 1.5 compares netlists on random words, which almost never
+       reach a last beat, so it took ``burst_formed`` for a constant and built 93 gates,
+       more than the free ``nand2`` spares.
+     - medium
+     - ``scripts/writer_flags_cones.py`` finds ``beat_last``, ``y_valid`` and each
+       ``~burst_done`` net by its truth table over the registers that it reads and moves
+       only the loads whose cones end at the writer's flags.
+     - ``make compact-eco2-map`` (23 gates) and the proof of the patched RTL against the
+       routed netlist (``make compact-eco2-equiv-final``): EQUIVALENT in R30.
+   * - L4
+     - ``beat_last`` comes from the engine 1.2 mm east of the writer. Gates placed by their
+       loads left its ``o21ai_1`` to drive the distance, and the first routed ECO missed
+       setup by 2.7 ns in the flow's timing. A run before that joined the new nets to release
+       1.5's nets of the same names (-7.9 ns). With four repeaters the flow read +0.223 ns,
+       but the first whole sign-off failed its slack check alone at -0.127 ns, because the
+       released ``o21ai_1`` also drives a wire 315 um east.
+     - high
+     - Four ``buf_2`` repeaters on ``beat_last``, started by a copy of its gate placed beside
+       it, the late input in the last gate before each load, gates placed at the mean of all
+       their pins, and new net names that no released net has (the map step stops
+       otherwise). Each map is judged with ``signoff run --only slack`` before a whole run.
+     - R30: the sign-off's setup slack +0.546 ns at the slow corner on the new path to
+       ``wr_ev_valid``, the design's worst, and hold +0.060 ns; the name check stops the map
+       with release 1.5's names (``compact_eco_net_13`` and others).

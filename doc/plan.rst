@@ -176,15 +176,24 @@ missing ``s_axis_tlast`` leaves the drain to the short time-out. A late one (512
 finds its stream marked ``late``, so it closes the old frame and does not count for the
 next one. The long time-out covers the case in which fewer than eight streams deliver.
 
-Overrun. A carrier's burst is pending from the drain's start until its drain ends (its
-last beat has been accepted). A buffer write into a carrier's region erases that carrier's
-burst of the current frame when the carrier is pending, or when the writing stream has
-already delivered its ``s_axis_tlast`` for the frame (it is writing its next frame before
-the drain has started). The writer logs this once per burst with error code ``OVERRUN``,
-and the new frame's data is written normally. The first write of a frame happens at sample
-17, about 54,000 cycles after the frame starts at the real rate. The slice therefore
-tolerates output back-pressure that holds the drain for up to 50,000 cycles without loss.
-Longer back-pressure erases the overtaken bursts and never lets them leave unflagged.
+Overrun. A carrier's burst is pending from the drain's start until the engine forms its
+last beat, the beat that carries the burst's erased flag (symbol 230 of a processed burst,
+or the single beat of an erased carrier). A beat is formed in the cycle in which the engine
+hands it to the demapper's two-beat output buffer, at least one cycle before it is first
+offered on ``m_axis``. A buffer write into a carrier's region erases that carrier's burst
+of the current frame when the carrier is pending, or when the writing stream has already
+delivered its ``s_axis_tlast`` for the frame (it is writing its next frame before the
+drain has started); that erasure belongs to the carrier's next burst, also when the write
+comes after the current burst's last beat is formed. A write is judged in the cycle in
+which its sample reaches the writer, two cycles before the buffer word is written. Once the
+last beat is formed the burst's data has been read, so a later write leaves it whole. The
+writer logs an erasure once per burst with error code ``OVERRUN``, the erased burst carries
+the flag, and the new frame's data is written normally. In releases 1.0 to 1.5 a burst stays
+pending until the cycle after its last beat's handshake. The first write of a frame happens at sample 17, about
+54,000 cycles after the frame starts at the real rate. The slice therefore tolerates output
+back-pressure that holds the drain for up to 50,000 cycles without loss. Longer
+back-pressure erases the overtaken bursts whose last beats are not yet formed and never
+lets them leave unflagged.
 
 Input spacing for a compressed testbench. The slice works for any spacing allowed by
 ``s_axis_tready``. A testbench that compresses a frame must leave the next frame's sample
@@ -200,7 +209,10 @@ The correlator ``corr`` finds each carrier's timing offset, frequency offset and
 carrier phase of each branch from the midamble. It runs for a carrier as soon as both
 streams of that carrier have written word 137 (that is, after their input sample 283) and
 no drain is active. A stream's mark is set by its write of word 137 and cleared by its
-``s_axis_tlast``, and a carrier is ready when the second of its two marks sets. Carriers
+``s_axis_tlast``, and a carrier is ready when the second of its two marks sets. A beat that
+writes word 137 and carries ``s_axis_tlast`` (a frame or a late frame closed on sample 283)
+leaves its stream's mark clear. In releases 1.0 to 1.5 such a beat leaves the mark set
+into the next frame. Carriers
 are served in increasing order among those ready. If a drain is still active (long
 back-pressure) when a carrier becomes ready, the correlator skips that carrier for this
 frame. A carrier without a correlator result from its own frame is erased at the drain. The
@@ -408,8 +420,8 @@ included.
 
 Erasure. A carrier erased before its drain (framing, overrun, no timing) is not processed
 and produces one beat. An uncorrectable word read during the passes, or an overrun write
-into the carrier's region while it drains, erases the burst: all its beats still leave,
-and the erased flag is set on its last beat. Every uncorrectable word read by the engine
+into the carrier's region while it drains and before its last beat is formed, erases the
+burst: all its beats still leave, and the erased flag is set on its last beat. Every uncorrectable word read by the engine
 is logged as a critical error (UEC). A deferred record of the same word is raised to
 UEC (see Error records).
 
@@ -1399,6 +1411,116 @@ leave, and 11 released nets (5 cone inputs, the restart root that hands its load
 the 4 nets that the changed pins leave and the used flop's chain link). That is the bound of
 the configuration's goal ``nets_rerouted``. The spare set keeps 126 gates and 19 flops.
 
+Release 1.6
+-----------
+
+Release 1.6 mends two faults of the slot writer's flags and raises the revision in ``ID``
+and ``vendor_n_imp_id`` to 5. It is a metal-only ECO of release 1.5's routed database on
+the spare cells that release 1.5 left free, built in ``build/compact_eco2`` as the level
+``weser_rx_compact_eco2``. Its RTL is release 1.0's with the patches of releases 1.1, 1.3,
+1.5 and 1.6 (``eco/writer_flags_rtl.patch``). Releases 1.0 to 1.5 stay as they are.
+
+Logic. Both changes are in ``slot_wr``, and one new wire runs to it from the top.
+
+::
+
+   pend_window  <= beat_write ? (symbol == 137) & ~sample_last : pend_window
+   burst_formed[c] = y_valid & beat_last & (beat_carrier == c)          (weser_rx)
+   pending      <= start_now ? 6'b111111 : pending & ~burst_formed
+   pending_open  = pending & ~burst_formed
+   overrun_kept  = overrun_erase & ~burst_formed
+
+A stream's mark is set from the write stage, one cycle after its beat, while the beat's
+``s_axis_tlast`` clears it in the beat's own cycle, so a set from a beat that also ends the
+frame must not happen. Beats are at least 12 cycles apart, so no other beat can meet the set.
+``burst_formed`` is the cycle in which ``eq_sequencer`` hands a carrier's last beat to the
+demapper, which is the cycle in which that beat's erased flag (``beat_erased``, from
+``overrun_erase``) is fixed. ``overrun_erase`` is registered, so a write judged in the cycle
+before reaches the flag, and one judged in the ``burst_formed`` cycle is left out of
+``pending_open`` and reaches no burst of the current drain. A flag set by a delivered stream
+in that cycle or later is kept past ``burst_formed`` and erases the carrier's next burst,
+and ``wr_ev_valid`` logs it as a new burst's record. ``y_valid`` is ``ready_q &
+~write_stall_q`` and ``beat_last`` a decode of the sequencer's flops, so ``m_axis_tready``
+does not reach the new logic. ``burst_done`` keeps its other loads (``regs``, ``corr`` and
+the sequencer).
+
+The patched RTL synthesizes to the same 4,912 flops as release 1.5. ``make
+compact-eco2-equiv-synth`` proves the patched RTL equal to its synthesized netlist.
+
+Mapping onto release 1.5's spares. The release 1.5 mapping compares the two netlists on
+random words, which almost never reach a last beat (``beat_last`` needs seven position bits
+and two state bits), so it could not tell ``burst_formed`` from zero and built 93 gates. For
+release 1.6 ``scripts/writer_flags_cones.py`` finds each released net that the change needs
+by its truth table over the registers that it reads: ``beat_last`` (12 registers, with
+``ERASED`` encoded as 1), ``y_valid`` and, among the writer flags' cones, the net of
+``~burst_done[c]`` for each carrier (4 registers). Of each ``~burst_done[c]`` net only the
+loads whose cones end at ``pending``, ``overrun_erase`` and ``wr_ev_valid`` take
+``~burst_formed[c]``, 2 or 3 a carrier, and the others keep it. ``pend_window`` takes its
+old data ANDed with ``~(beat_write & sample_last)``, and ``rdata_q[0]`` goes back to release
+1.4's net, which release 1.5's gates had masked. ``beat_last`` comes from the engine 1.2 mm
+east of the writer, and its ``o21ai_1`` already drives a wire 315 um east, so a copy of that
+gate on the same inputs stands beside it and starts the way west through four ``buf_2``
+steps, and ``beat_last`` meets the early decode of ``y_valid`` and the carrier in the last
+gate before each load. The map step places each gate at the mean of all the pins that it
+joins (``--spread``), holds the copy and the first repeater beside the released gate
+(``--near``), keeps those gates and the buffers, and refuses new net names that a released
+net already has. The map:
+
+========  ========  ========================  =================  ======  ========================
+new cell  function  spare                     to its loads (um)  fanout  drives
+========  ========  ========================  =================  ======  ========================
+g1        a21oi     spare_error_records_1_10  343                1       u_slot_wr.pend_window D
+g2        inv       spare_error_records_1_0   18                 1       g1
+g3        nand2     spare_error_records_1_6   222                3       3 loads of _061891_
+g4        nor2      spare_error_records_1_7   2                  1       g3
+g5        nand2     spare_error_records_1_4   213                2       2 loads of _052565_
+g6        nor2      spare_sequencer_0_7       260                1       g5
+g7        nand2     spare_error_records_1_5   205                2       2 loads of _052563_
+g8        nor2      spare_sequencer_0_8       260                1       g7
+g9        nand2     spare_sequencer_0_6       313                3       3 loads of _052566_
+g10       nor2      spare_sequencer_0_9       8                  1       g9
+g11       nand2     spare_sequencer_0_4       59                 4       g10, g4, g6, g8
+g12       nand2     spare_sequencer_0_5       307                2       2 loads of remap9479
+g13       nor2      spare_error_records_1_9   255                1       g12
+g14       nand2     spare_registers_1_4       365                2       2 loads of fanout8707
+g15       nor2      spare_error_records_1_8   375                1       g14
+g16       nand2     spare_engine_control_0_5  446                3       g11, g13, g15
+g17       nand2     spare_engine_control_0_6  524                1       g4
+g18       buf_2     spare_error_records_0_3   129                1       u_regs.rdata_q[0] D
+g19       buf_2     spare_error_records_1_2   19                 6       g12, g14, g3, g5, g7, g9
+g20       buf_2     spare_engine_control_0_3  538                1       g19
+g21       buf_2     spare_engine_control_1_2  451                1       g20
+g22       buf_2     spare_demapper_0_3        355                1       g21
+g23       o21ai     spare_demapper_0_11       8                  1       g22
+========  ========  ========================  =================  ======  ========================
+
+g1 and g2 make ``pend_window``'s data, g7, g5, g3, g9, g12 and g14 the ``~burst_formed``
+nets of carriers 0 to 5, g4, g6, g8, g10, g11, g13, g15, g16 and g17 the early decode, g18
+``ID``'s bit 0, g23 the copy of ``beat_last``'s gate and g22 to g19 the repeaters. The writer
+has no spare group of its own, so the nearest free ``nand2`` gates for carriers 3 to 5 stand
+in ``spare_sequencer_0`` and ``spare_registers_1``, 310 to 370 um away. The change uses 23 of
+the 126 spare gates that release 1.5 left and no spare flop. Every touched net stays within
+the fanout limit of 8.
+
+Timing. The worst new path runs from ``backward_q`` through the copy of ``beat_last``'s
+gate, the four repeaters, g14 and the writer's logic to ``wr_ev_valid``. The sign-off's
+timing gives it +0.546 ns of setup slack at the slow corner, the design's worst, and hold is
+unchanged (+0.060 ns). The flow's own timing reads +0.853 ns there, so the sign-off's
+extraction is about 0.3 ns more pessimistic on these long wires.
+
+Nets rerouted. 56 nets change their pins: the 23 new nets, the 12 ties that the used spares
+leave, and 21 released nets (14 that the new gates read, the 6 ``~burst_done`` nets that
+hand loads to the new nets, and release 1.5's ``ID`` net, which loses its load). That is the
+bound of the configuration's goal ``nets_rerouted``. The spare set keeps 103 gates and 19
+flops.
+
+Known limits. One ``overrun_erase`` bit a carrier cannot mark two bursts. A write by a
+stream that has delivered its next frame while its carrier's burst is still pending erases
+the pending burst, and the next burst is erased only if that stream writes again after the
+pending burst's last beat is formed. A stream would have to write its whole next frame
+during one drain for the next burst to leave unflagged, which takes back-pressure of more
+than a frame.
+
 Sign-off of every level
 -----------------------
 
@@ -1478,15 +1600,16 @@ levels read:
 family     levels                                              call
 =========  ==================================================  ==============================
 base       ``weser_rx``, ``weser_rx_eco1``, ``weser_rx_eco2``  ``make signoff FAMILY=base``
-compact    ``weser_rx_compact``, ``weser_rx_compact_eco1``     ``make signoff FAMILY=compact``
+compact    ``weser_rx_compact``, ``weser_rx_compact_eco1``,    ``make signoff FAMILY=compact``
+           ``weser_rx_compact_eco2``
 grade      ``weser_rx_130``                                    ``make signoff FAMILY=grade``
 =========  ==================================================  ==============================
 
 ``make signoff`` without ``FAMILY`` runs the three in turn. The base family builds three
 layouts and runs two levels at once and then the third, about four hours of runs after the
 builds; the compact family builds release 1.0's and 1.1's layouts, which release 1.4's
-frozen start reads, and runs its two levels at once; the grade family builds release 1.1's
-layout before its own.
+frozen start reads, and runs two of its three levels at once and then the third; the grade
+family builds release 1.1's layout before its own.
 
 Verification
 ------------
