@@ -316,6 +316,33 @@ Its timing, power and supply figures are release 1.4's within the rounding of th
 records: setup +0.672 ns, hold +0.060 ns, 11.03 mW on the workload and a static drop of
 0.23% (R27).
 
+Release 1.6
+-----------
+
+Release 1.6 mends two faults of the slot writer's flags. A stream whose frame ends with
+``s_axis_tlast`` on sample 283 no longer costs its carrier the next frame's burst, and a
+buffer write that comes after a burst's last beat is formed no longer logs an ``OVERRUN``
+record and raises ``irq`` for a burst that leaves unflagged. From release 1.6 a burst whose
+last beat is formed stays whole, and every erasure shows on the last beat's flag, in
+``ERASED``, in ``ERASED_LAST`` and in one record (``doc/interface.rst``, Overrun window).
+``ID`` and the low word of ``vendor_n_imp_id`` read 0x5752_0005. Firmware needs no change,
+and the decoder keeps reading the erased flag on each burst's last beat.
+
+The change is a metal-only ECO on release 1.5's routed layout. Every cell keeps its place
+and size, so the chip keeps release 1.4's base layers; the masks to make again are Metal1
+to Metal5 and Via1 to Via4 (``make compact-eco2-masks``). The abstract equals release 1.5's
+line for line (``make compact-eco2-read-views``), so the chip's floorplan, pins and power
+feed do not change.
+
+The chip takes release 1.6's GDS, netlists, SPEF of each corner, timing models and SDC,
+which ``make compact-eco2-views`` writes into ``build/compact_eco2/views``. The port budgets,
+the chains and the clock tree are release 1.4's. Release 1.6 uses 23 of the 126 spare gates
+that release 1.5 left and no spare flop, and leaves 103 gates and 19 flops.
+
+Its worst setup path is the new one into the slot writer, at +0.546 ns against release
+1.5's +0.672 ns; hold (+0.060 ns), power on the workload (11.03 mW) and the static drop
+(0.23%) are release 1.5's within the rounding of the run records (R31).
+
 Not checked
 -----------
 

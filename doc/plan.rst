@@ -1510,9 +1510,11 @@ extraction is about 0.3 ns more pessimistic on these long wires.
 
 Nets rerouted. 56 nets change their pins: the 23 new nets, the 12 ties that the used spares
 leave, and 21 released nets (14 that the new gates read, the 6 ``~burst_done`` nets that
-hand loads to the new nets, and release 1.5's ``ID`` net, which loses its load). That is the
-bound of the configuration's goal ``nets_rerouted``. The spare set keeps 103 gates and 19
-flops.
+hand loads to the new nets, and release 1.5's ``ID`` net, which loses its load). The
+detailed router also moved two untouched nets aside for them,
+``u_regs.u_err_bank.u_record[2].time_q[28]`` and ``u_record[3].time_q[25]``, so the routed
+design differs from release 1.5's in 58 nets, the bound of the configuration's goal
+``nets_rerouted``. The spare set keeps 103 gates and 19 flops.
 
 Known limits. One ``overrun_erase`` bit a carrier cannot mark two bursts. A write by a
 stream that has delivered its next frame while its carrier's burst is still pending erases

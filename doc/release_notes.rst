@@ -381,6 +381,81 @@ the routed DEFs of releases 1.0, 1.1 and 1.4 bit for bit (sha256 beginning
 ``ecc260c12e671109``, ``b8127185f905e976`` and ``1865d00cc8095c7e``), so release 1.5 starts
 from the database that R22 signed off.
 
+Release 1.6
+-----------
+
+Release 1.6 is a metal-only ECO of release 1.5 on the spare cells that release 1.5 left, so the chip keeps
+release 1.4's base layers. It mends two faults of the slot writer. A beat that writes word
+137 and carries ``s_axis_tlast`` no longer leaves its stream's mark set into the next frame,
+where the carrier was never correlated and its burst was erased with ``NO_TIMING``. A
+carrier's burst is pending until the engine forms its last beat, when the erased flag is
+fixed, instead of until the cycle after that beat's handshake, so a write in between no
+longer logs ``OVERRUN`` and raises ``irq`` for a burst that leaves unflagged. ``ID`` and the
+low word of ``vendor_n_imp_id`` read 0x5752_0005. The behaviour is specified in
+``doc/interface.rst`` ("Overrun window (release 1.6)" and "Word 137 (release 1.6)"). The RTL
+change is the patch ``eco/writer_flags_rtl.patch``, applied after those of releases 1.1, 1.3
+and 1.5 to a copy of the tree under ``build/compact_eco2/src``, with the bench and unit-test
+patches ``eco/writer_flags_bench.patch`` and ``eco/writer_flags_unit.patch``. Its sign-off
+level is ``weser_rx_compact_eco2``.
+
+==============================  ==========================================================
+item                            release 1.6
+==============================  ==========================================================
+patched RTL against synthesis   EQUIVALENT (``make compact-eco2-equiv-synth``), 4,912 flops
+patched RTL against the layout  EQUIVALENT (``make compact-eco2-equiv-final``, R30)
+unit tests                      slot writer 455,699 checks, drain window 365,352, the engine
+                                6,945, err_bank 2,083, ``ERASED_LAST`` 323, slot port 1,
+                                all passed
+wrong copy                      release 1.5's slot writer with its port renamed fails 3,631
+                                of the slot writer's checks (``make compact-eco2-unit-wrong``)
+bench, coverage, mutants        passed at ``FF_TAPS`` 2, 3 and 4, 30 of 30 mutants and 19
+                                of 20 control mutants caught (the survivor of release 1.0)
+new bench cases                 ``mark_pair``, ``mark_late``, ``mark_apart``, ``held``,
+                                ``free 1`` and ``free 2`` fail on release 1.5's RTL and pass
+                                on release 1.6's; ``held early``, ``free 0`` and ``free 3``
+                                guard the window's edges and pass on both
+mapping onto the spares         23 of the 126 spare gates left by release 1.5, no spare
+                                flop, every touched net within 8 loads
+cells changed, nets rerouted    0 added, removed, moved or resized; 58 nets (bound 58),
+                                56 whose pins change and 2 that the router moved aside
+masks changed                   Metal1 to Metal5 and Via1 to Via4 (``make
+                                compact-eco2-masks``)
+sign-off runs                   R31: every check passed and the goal of rerouted nets
+                                failed at 58 against a bound of 56, which missed 2 nets that
+                                the router moved aside; bound corrected to 58
+worst setup and hold            +0.546 ns, +0.060 ns (R31)
+new paths, setup and hold       +0.546 ns (the design's worst), hold unchanged (R30)
+==============================  ==========================================================
+
+The bench reaches rule A with both streams, one stream and a late frame ending on sample
+283, and rule B with a stall after the last beat is offered and with sample 17 of the next
+frame written one cycle before, in and after the cycle in which the last beat is formed. It
+does not reach at the ports a delivered stream's write after the last beat is formed, since
+that stream's next frame makes the correlator skip the carrier during the held drain and the
+next burst is erased with ``NO_TIMING`` anyway; the unit test and the model's own tests
+check that case. A stream's first ``s_axis_tlast`` after a core reset cannot fall on a write
+of word 137, because the samples before it are dropped. ``mark_apart`` fails on release 1.5
+only through its ``STATUS`` reads: there the stale mark makes the next frame correlate early,
+which changes the result only for a burst at the edge of the timing search.
+
+Known limit. One ``overrun_erase`` bit a carrier cannot mark two bursts. A write by a stream
+that has already delivered its next frame, while its carrier's burst is still pending,
+erases the pending burst, and the next burst is erased only if that stream writes again
+after the pending burst's last beat is formed. It would leave unflagged only after
+back-pressure of more than a frame, in which the stream wrote its whole next frame during
+one drain. No test drives that case.
+
+In CI the four releases' patches are applied, the patched RTL is proved equal to its
+synthesized netlist, the unit tests and the wrong copy run in the patched copy, the early
+sign-off reads the synthesized netlist with release 1.6's constraints, and the bench,
+coverage and mutant checks run on the patched copy (``make compact-eco2-equiv-synth
+compact-eco2-unit compact-eco2-unit-wrong compact-eco2-early-synth compact-eco2-bench``). CI
+does not build release 1.6's layout.
+
+The ECO starts from release 1.5's routed database as ``make`` builds it. On the machine of
+2026-12-23 ``make`` rebuilt the routed DEFs of releases 1.1, 1.4 and 1.5 bit for bit (sha256
+beginning ``b8127185f905e976``, ``1865d00cc8095c7e`` and ``5eba9665f3d5a66c``).
+
 Sign-off of every level
 -----------------------
 
@@ -421,7 +496,8 @@ netlist.
 
 ``make signoff`` now takes the levels in families, each a call of its own from a clean
 checkout: release 1.0 with its ECOs (``weser_rx``, ``weser_rx_eco1``, ``weser_rx_eco2``),
-the compact derivative with its ECO (``weser_rx_compact``, ``weser_rx_compact_eco1``), and
+the compact derivative with its ECOs (``weser_rx_compact``, ``weser_rx_compact_eco1``, from
+release 1.6 also ``weser_rx_compact_eco2``), and
 the grade (``weser_rx_130``). The plan's section on the sign-off of every level derives it.
 From a clean checkout of ``4c61b48`` the grade family passed in R24 (10 steps, 47 minutes)
 and the base family in R26 (28 steps, 93 minutes), each with SIGNOFF PASS at every level

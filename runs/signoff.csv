@@ -55,6 +55,20 @@ weser_rx_compact_eco1,setup_slack_ns,0.671546
 weser_rx_compact_eco1,synth_cells,57792
 weser_rx_compact_eco1,timed_endpoints,23656
 weser_rx_compact_eco1,wire_length_um,3.00606e+06
+weser_rx_compact_eco2,bench_slot_drain_cycles,1654
+weser_rx_compact_eco2,cell_area_um2,833826
+weser_rx_compact_eco2,core_area_um2,2.52564e+06
+weser_rx_compact_eco2,die_area_um2,2.72734e+06
+weser_rx_compact_eco2,excepted_endpoints,5914
+weser_rx_compact_eco2,exceptions,10
+weser_rx_compact_eco2,hold_slack_ns,0.059921
+weser_rx_compact_eco2,max_delays_ns,8.695
+weser_rx_compact_eco2,period_ns,8.695
+weser_rx_compact_eco2,power_mw,11.0308
+weser_rx_compact_eco2,setup_slack_ns,0.546434
+weser_rx_compact_eco2,synth_cells,57792
+weser_rx_compact_eco2,timed_endpoints,23656
+weser_rx_compact_eco2,wire_length_um,3.01544e+06
 weser_rx_eco1,bench_slot_drain_cycles,1654
 weser_rx_eco1,cell_area_um2,830135
 weser_rx_eco1,core_area_um2,3.36656e+06
