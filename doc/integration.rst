@@ -319,7 +319,8 @@ records: setup +0.672 ns, hold +0.060 ns, 11.03 mW on the workload and a static 
 Release 1.6
 -----------
 
-Release 1.6 mends two faults of the slot writer's flags. A stream whose frame ends with
+Release 1.6 mends two faults of the slot writer's flags. It is commit ``835c59f``, signed
+off by its release run R32. A stream whose frame ends with
 ``s_axis_tlast`` on sample 283 no longer costs its carrier the next frame's burst, and a
 buffer write that comes after a burst's last beat is formed no longer logs an ``OVERRUN``
 record and raises ``irq`` for a burst that leaves unflagged. From release 1.6 a burst whose

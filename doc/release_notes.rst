@@ -384,7 +384,8 @@ from the database that R22 signed off.
 Release 1.6
 -----------
 
-Release 1.6 is a metal-only ECO of release 1.5 on the spare cells that release 1.5 left, so the chip keeps
+Release 1.6 is commit ``835c59f``, signed off by its release run R32 (SIGNOFF PASS, 30
+checks, every figure within R31's recorded rows). It is a metal-only ECO of release 1.5 on the spare cells that release 1.5 left, so the chip keeps
 release 1.4's base layers. It mends two faults of the slot writer. A beat that writes word
 137 and carries ``s_axis_tlast`` no longer leaves its stream's mark set into the next frame,
 where the carrier was never correlated and its burst was erased with ``NO_TIMING``. A
@@ -422,7 +423,8 @@ masks changed                   Metal1 to Metal5 and Via1 to Via4 (``make
                                 compact-eco2-masks``)
 sign-off runs                   R31: every check passed and the goal of rerouted nets
                                 failed at 58 against a bound of 56, which missed 2 nets that
-                                the router moved aside; bound corrected to 58
+                                the router moved aside; bound corrected to 58; SIGNOFF PASS
+                                in the release run R32
 worst setup and hold            +0.546 ns, +0.060 ns (R31)
 new paths, setup and hold       +0.546 ns (the design's worst), hold unchanged (R30)
 ==============================  ==========================================================

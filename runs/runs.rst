@@ -64,6 +64,7 @@ r29 release 1.5                sign-off   57,794    +0.672   0        +0.060    
 r30 release 1.6 ECO, map 5     ECO, part  57,794    -0.127   -0.127   +0.060    0      n/a      833,826
 r30 release 1.6 ECO, map 6     ECO, part  57,794    +0.546   0        +0.060    0      n/a      833,826
 r31 release 1.6, bound 56      sign-off   57,794    +0.546   0        +0.060    0      0        833,826
+r32 release 1.6                sign-off   57,794    +0.546   0        +0.060    0      0        833,826
 =============================  =========  ========  =======  =======  ========  =====  =======  =========
 
 The grade's rows (r11 to r14) are timed at its period of 7.692 ns, the others at 8.695 ns.
