@@ -50,8 +50,11 @@ synchronizer in its own domain, so its release needs no timing at the chip beyon
 of one core period that the constraints give. ``s_axis_tready`` rises at the third ``clk``
 edge after ``rst_n`` rises, so the first sample can be accepted at the fourth, and each
 stream's samples count from its first ``s_axis_tlast`` after that. APB accesses succeed
-once the core is ready, 6 to 8 ``pclk`` cycles after the release (10 to 12 when ``presetn``
-is released with it). A reset of the APB side alone does not disturb the soft-bit stream.
+once the core is ready: 6 to 8 ``pclk`` cycles after the release, up to 9 after a reset of
+at most two ``clk`` cycles, up to 16 when the reset met a transfer whose request the core had
+not yet answered (also one started up to two ``pclk`` edges after the assertion), and up to
+11 after the later release when ``presetn`` is reset with it.
+A reset of the APB side alone does not disturb the soft-bit stream.
 Software must expect ``pslverr`` on any access while the core is in reset.
 
 Pins and port budgets

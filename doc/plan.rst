@@ -556,8 +556,11 @@ Reset of the core alone (``rst_n``). The core's registers, records, flags and pi
 clear and ``s_axis_tready`` is low. No soft bit leaves (``m_axis_tvalid`` is low). The
 macros keep their contents, but the state memory's ``taps_valid`` flags clear, and every
 stream must see ``s_axis_tlast`` again before its samples count. The APB bridge answers an
-access at once with ``pslverr`` until the core is ready again, 6 to 8 ``pclk`` cycles after
-the release (10 to 12 when ``presetn`` is released with it). A transfer in flight when
+access at once with ``pslverr`` until the core is ready again: 6 to 8 ``pclk`` cycles after
+the release, up to 9 after a reset of at most two ``clk`` cycles, up to 16 when the reset met
+a transfer whose request the core had not yet answered (also one started up to two ``pclk``
+edges after the assertion), and up to 11 after the later release when ``presetn`` is reset
+with it. A transfer in flight when
 ``rst_n`` asserts ends with ``pslverr`` and has no effect after the release. The exception
 is an access that the core had already performed and whose acknowledge was already
 crossing: the bridge learns of the reset two ``pclk`` edges later, so that access ends
