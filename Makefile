@@ -208,7 +208,7 @@ LEVEL_weser_rx_eco2 := weser_rx_eco2|weser_rx_eco1|eco2-gds eco2-views eco2-read
 # the levels come in families, each a call of its own that builds every database its levels read: release 1.0 with
 # its ECOs, the compact derivative with its ECOs, and the grade; FAMILY names one, and without it they run in turn
 FAMILY_base := weser_rx weser_rx_eco1 weser_rx_eco2
-FAMILY_compact := weser_rx_compact weser_rx_compact_eco1 weser_rx_compact_eco2
+FAMILY_compact := weser_rx_compact weser_rx_compact_eco1 weser_rx_compact_eco2 weser_rx_compact_eco3
 FAMILY_grade := weser_rx_130
 SIGNOFF_FAMILIES := base compact grade
 FAMILY ?=
@@ -240,15 +240,17 @@ CI_LAYOUT ?= place check-floorplan loop-report equiv early eco-equiv-synth g130-
 CI_COMPACT ?= eco2-bench eco2-equiv-synth compact-place compact-check-placed compact-loop-placed compact-early
 CI_RELEASE15 ?= compact-eco-equiv-synth compact-eco-unit compact-eco-unit-wrong compact-eco-early-synth compact-eco-bench
 CI_RELEASE16 ?= compact-eco2-equiv-synth compact-eco2-unit compact-eco2-unit-wrong compact-eco2-early-synth compact-eco2-bench
-CI_STEPS ?= eco-src eco2-src compact-eco-src compact-eco2-src $(CI_SIMULATION) $(CI_LAYOUT) $(CI_COMPACT) $(CI_RELEASE15) \
-  $(CI_RELEASE16)
+CI_RELEASE17 ?= compact-eco3-equiv-synth compact-eco3-unit compact-eco3-unit-wrong compact-eco3-early-synth compact-eco3-bench
+CI_STEPS ?= eco-src eco2-src compact-eco-src compact-eco2-src compact-eco3-src $(CI_SIMULATION) $(CI_LAYOUT) $(CI_COMPACT) \
+  $(CI_RELEASE15) $(CI_RELEASE16) $(CI_RELEASE17)
 ci:
-	@scripts/run_lanes.sh "$(CI_FIRST)" "$(CI_SIMULATION)" "$(CI_LAYOUT)" "$(CI_COMPACT)" "$(CI_RELEASE15)" "$(CI_RELEASE16)"
+	@scripts/run_lanes.sh "$(CI_FIRST)" "$(CI_SIMULATION)" "$(CI_LAYOUT)" "$(CI_COMPACT)" "$(CI_RELEASE15)" "$(CI_RELEASE16)" \
+	  "$(CI_RELEASE17)"
 # the same steps one after another
 ci-serial:
 	@scripts/run_steps.sh $(CI_STEPS)
 # the patched copies, side by side
-ci-sources: eco-src eco2-src compact-eco-src compact-eco2-src
+ci-sources: eco-src eco2-src compact-eco-src compact-eco2-src compact-eco3-src
 
 
 clean:
@@ -1171,6 +1173,195 @@ compact-eco2-equiv-final-run:
 	@$(call equivalence,$(COMPACT_ECO2)/9_eco.v,$(COMPACT_ECO2)/equiv/final)
 
 LEVEL_weser_rx_compact_eco2 := weser_rx_compact_eco2|weser_rx_compact_eco1|compact-eco2-gds compact-eco2-views compact-eco2-read-views|compact-eco2-signoff-run|compact-eco2-masks compact-eco2-scan-sim compact-eco2-x-check compact-eco2-clock-report compact-eco2-loop-report compact-eco2-check-floorplan
+
+# release 1.7: release 1.6 with the slot writer's flag for a carrier's next burst, as a metal-only ECO of release
+# 1.6's routed database on the spares that release 1.6 left free
+COMPACT_ECO3 := build/compact_eco3
+COMPACT_ECO3_SRC := $(COMPACT_ECO3)/src
+COMPACT_ECO3_PATCHES := $(sort $(wildcard eco/overrun_next_*.patch))
+COMPACT_ECO3_ALL_PATCHES := $(COMPACT_ECO2_ALL_PATCHES) $(COMPACT_ECO3_PATCHES)
+COMPACT_ECO3_RTL_FILES := $(addprefix $(COMPACT_ECO3_SRC)/,$(RTL_FILES))
+COMPACT_ECO3_SIGNOFF_CONFIG := signoff/weser_rx_compact_eco3.toml
+$(COMPACT_ECO3)/src.stamp: FORCE
+	$(call stamp,$(COMPACT_ECO3_ALL_PATCHES) $(ECO_TREE),)
+$(COMPACT_ECO3)/src.done: $(COMPACT_ECO3)/src.stamp
+	$(call patched_copy,$(COMPACT_ECO3_SRC),$(COMPACT_ECO3_ALL_PATCHES))
+	touch $@
+$(COMPACT_ECO3)/design.json: $(COMPACT_ECO3)/src.done scripts/eco_design.py
+	python3 scripts/eco_design.py design.json $(COMPACT_ECO3_SRC) --output $@
+.PHONY: compact-eco3-src
+compact-eco3-src: $(COMPACT_ECO3)/design.json
+
+# its synthesis and the proof that the patched RTL equals it
+$(COMPACT_ECO3)/synth.stamp: $(COMPACT_ECO3)/src.done FORCE
+	$(call stamp,$(COMPACT_ECO3_RTL_FILES) $(SYNTH_SCRIPT) $(CONSTRAINTS),$(TOP) $(RTL_INCLUDES) $(PARAMETERS) $(SYNTH_VERSION))
+$(COMPACT_ECO3)/synth/$(TOP).v: RTL_FILES := $(COMPACT_ECO3_RTL_FILES)
+$(COMPACT_ECO3)/synth/$(TOP).v: $(COMPACT_ECO3)/synth.stamp
+	$(call synthesize,$(COMPACT_ECO3)/synth,constraints/func.sdc)
+.PHONY: compact-eco3-synth compact-eco3-equiv-synth
+compact-eco3-synth: $(COMPACT_ECO3)/synth/$(TOP).v
+compact-eco3-equiv-synth: RTL_FILES := $(COMPACT_ECO3_RTL_FILES)
+compact-eco3-equiv-synth: EQUIV_STAGES := $(COMPACT_ECO3)/synth/stages
+compact-eco3-equiv-synth: $(COMPACT_ECO3)/synth/$(TOP).v
+	@$(call equivalence,$(COMPACT_ECO3)/synth/$(TOP).v,$(COMPACT_ECO3)/equiv/synth)
+
+# release 1.7's tests
+.PHONY: compact-eco3-bench compact-eco3-unit compact-eco3-unit-wrong
+compact-eco3-bench: $(COMPACT_ECO3)/design.json
+	signoff run $(COMPACT_ECO3_SIGNOFF_CONFIG) --only $(BENCH_CHECKS) $(if $(BENCH_JOBS),-j $(BENCH_JOBS)) \
+	  --out build/signoff/weser_rx_compact_eco3_bench
+
+# the unit tests of release 1.6's copy, in the copy of release 1.7
+COMPACT_ECO3_UNITS := $(COMPACT_ECO2_UNITS)
+compact-eco3-unit: $(COMPACT_ECO3)/src.done
+	@mkdir -p $(COMPACT_ECO3)/unit; failed=0; \
+	for unit in $(COMPACT_ECO3_UNITS); do \
+	  log=$(CURDIR)/$(COMPACT_ECO3)/unit/$$unit.log; \
+	  ( cd $(COMPACT_ECO3_SRC) && if [ -f tests/unit/$$unit/gen_vectors.py ]; then \
+	      rm -rf tests/cases/unit_$$unit && python3 tests/unit/$$unit/gen_vectors.py || exit 1; fi && \
+	    $(call unit_test,$${unit},) ) > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && tail -1 $$log | grep -q ': [1-9][0-9]* passed, 0 failed$$'; then \
+	    echo "PASS $$(tail -1 $$log)"; \
+	  else \
+	    echo "FAIL $$unit"; tail -20 $$log | sed 's/^/    /'; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# the slot writer's unit test on release 1.6's slot writer must fail
+compact-eco3-unit-wrong: $(COMPACT_ECO3)/src.done $(COMPACT_ECO2)/src.done
+	@rm -rf $(COMPACT_ECO3)/wrong && mkdir -p $(COMPACT_ECO3)/wrong && cp -r $(COMPACT_ECO3_SRC)/. $(COMPACT_ECO3)/wrong/ && \
+	cp $(COMPACT_ECO2_SRC)/rtl/slot_wr.sv $(COMPACT_ECO3)/wrong/rtl/slot_wr.sv && \
+	( cd $(COMPACT_ECO3)/wrong && python3 tests/unit/slot_wr/gen_vectors.py && $(call unit_test,slot_wr,) ) \
+	  > $(COMPACT_ECO3)/wrong.log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] && tail -1 $(COMPACT_ECO3)/wrong.log | grep -q ': [1-9][0-9]* passed, 0 failed$$'; then \
+	  echo "MISSED release 1.6's slot writer: $$(tail -1 $(COMPACT_ECO3)/wrong.log)"; exit 1; \
+	fi; \
+	if ! grep -qE ': [0-9]+ passed, [1-9][0-9]* failed' $(COMPACT_ECO3)/wrong.log; then \
+	  echo "release 1.6's slot writer did not run:"; tail -5 $(COMPACT_ECO3)/wrong.log; exit 1; \
+	fi; \
+	echo "caught release 1.6's slot writer: $$(grep -m1 -E 'overrun_erase|overrun_next|wr_ev' $(COMPACT_ECO3)/wrong.log | cut -c1-120);" \
+	  "$$(grep -E ': [0-9]+ passed, [0-9]+ failed' $(COMPACT_ECO3)/wrong.log | tail -1)"
+
+# release 1.7's layout
+# the nets that the change needs are found in release 1.6's netlist and proved by their exact functions, and the cones
+# are mapped onto the spares that releases 1.5 and 1.6 left free, the new flops on spare flops with the flags' reset
+COMPACT_ECO3_MAP := $(COMPACT_ECO3)/map
+COMPACT_ECO3_RESET_AS := u_slot_wr\.overrun_erase\[
+$(COMPACT_ECO3_MAP)/cones.stamp: $(COMPACT_ECO2)/9_eco.odb $(COMPACT_ECO2_MAP)/map.tcl $(COMPACT_ECO3)/synth/$(TOP).v FORCE
+	$(call stamp,$(COMPACT_ECO2)/9_eco.v $(COMPACT_ECO3)/synth/$(TOP).v $(COMPACT_ECO_MAP)/map.tcl $(COMPACT_ECO2_MAP)/map.tcl \
+	  scripts/overrun_next_cones.py scripts/writer_flags_cones.py scripts/eco2_map.py scripts/eco_cones.py,$(SYNTH_VERSION))
+$(COMPACT_ECO3_MAP)/cones.v: $(COMPACT_ECO3_MAP)/cones.stamp
+	$(call netlist_json,$(COMPACT_ECO2)/9_eco.v,$(COMPACT_ECO3_MAP)/released.json)
+	$(call netlist_json,$(COMPACT_ECO3)/synth/$(TOP).v,$(COMPACT_ECO3_MAP)/patched.json)
+	python3 scripts/overrun_next_cones.py $(COMPACT_ECO3_MAP)/released.json $(COMPACT_ECO3_MAP)/patched.json \
+	  --map-15 $(COMPACT_ECO_MAP)/map.tcl --map-16 $(COMPACT_ECO2_MAP)/map.tcl \
+	  --verilog $@ --description $(COMPACT_ECO3_MAP)/cones.json > $(COMPACT_ECO3_MAP)/cones.log 2>&1 \
+	  || { tail -20 $(COMPACT_ECO3_MAP)/cones.log; exit 1; }
+	@cat $(COMPACT_ECO3_MAP)/cones.log
+$(COMPACT_ECO3_MAP)/map.tcl: $(COMPACT_ECO3_MAP)/cones.v scripts/compact_eco_map.py flow/overrun_next_spares.txt
+	cat $(COMPACT_ECO2_MAP)/taken.txt > $(COMPACT_ECO3_MAP)/taken.txt
+	sed -n 's/^  {\(spare_[a-z_0-9]*\)}.*/\1/p' $(COMPACT_ECO2_MAP)/map.tcl >> $(COMPACT_ECO3_MAP)/taken.txt
+	$(call synthesize_cells,compact_eco_cones,$(ECO2_SPARE_CELLS),$<,$(COMPACT_ECO3_MAP)/cones_mapped.v)
+	$(call netlist_json,$(COMPACT_ECO3_MAP)/cones_mapped.v,$(COMPACT_ECO3_MAP)/cones_mapped.json,compact_eco_cones)
+	python3 scripts/compact_eco_map.py map $(COMPACT_ECO3_MAP)/cones.json $(COMPACT_ECO3_MAP)/cones_mapped.json \
+	  $(COMPACT_ECO3_MAP)/released.json $(COMPACT_ECO3_MAP)/patched.json $(COMPACT_ECO2)/9_eco.def \
+	  --taken $(COMPACT_ECO3_MAP)/taken.txt --reset-as '$(COMPACT_ECO3_RESET_AS)' --net-prefix overrun_next_net --spread \
+	  --near-file flow/overrun_next_spares.txt --tcl $@ --table $(COMPACT_ECO3_MAP)/map.rst > $(COMPACT_ECO3_MAP)/map.log 2>&1 \
+	  || { tail -20 $(COMPACT_ECO3_MAP)/map.log; exit 1; }
+	@cat $(COMPACT_ECO3_MAP)/map.log
+$(COMPACT_ECO3)/9a_edit.stamp: $(COMPACT_ECO3_MAP)/map.tcl FORCE
+	$(call stamp,$< $(COMPACT_ECO2)/9_eco.def $(COMPACT_ECO_STAGE_FILES) flow/compact_eco_edit.tcl,$(PNR_VERSION))
+$(COMPACT_ECO3)/9a_edit.odb: $(COMPACT_ECO3)/9a_edit.stamp
+	$(call route_script,flow/compact_eco_edit.tcl,$(COMPACT_ECO3)/9a_edit.log,$(COMPACT_VARIABLES) FLOW_OUT=$(COMPACT_ECO3) \
+	  FLOW_FROM=$(COMPACT_ECO2)/9_eco.odb ECO_MAP=$(COMPACT_ECO3_MAP)/map.tcl)
+$(COMPACT_ECO3)/9b_route.stamp: $(COMPACT_ECO3)/9a_edit.odb FORCE
+	$(call stamp,$(COMPACT_ECO3)/9a_edit.def $(COMPACT_ECO_STAGE_FILES) flow/compact_eco_route.tcl,$(PNR_VERSION))
+$(COMPACT_ECO3)/9b_route.odb: $(COMPACT_ECO3)/9b_route.stamp
+	$(call route_script,flow/compact_eco_route.tcl,$(COMPACT_ECO3)/9b_route.log,$(COMPACT_VARIABLES) FLOW_OUT=$(COMPACT_ECO3) \
+	  FLOW_FROM=$(COMPACT_ECO3)/9a_edit.odb)
+$(COMPACT_ECO3)/9_eco.stamp: $(COMPACT_ECO3)/9b_route.odb FORCE
+	$(call stamp,$(COMPACT_ECO3)/9b_route.def $(COMPACT_ECO3_MAP)/map.tcl $(COMPACT_ECO_STAGE_FILES) flow/compact_eco_final.tcl,$(PNR_VERSION))
+$(COMPACT_ECO3)/9_eco.odb: $(COMPACT_ECO3)/9_eco.stamp
+	$(call route_script,flow/compact_eco_final.tcl,$(COMPACT_ECO3)/9_eco.log,$(COMPACT_VARIABLES) FLOW_OUT=$(COMPACT_ECO3) \
+	  FLOW_FROM=$(COMPACT_ECO3)/9b_route.odb ECO_MAP=$(COMPACT_ECO3_MAP)/map.tcl)
+$(COMPACT_ECO3)/gds.stamp: $(COMPACT_ECO3)/9_eco.odb FORCE
+	$(call stamp,$(COMPACT_ECO3)/9_eco.def flow/gds.py,$(shell $(KLAYOUT) -v))
+$(COMPACT_ECO3)/$(TOP).gds: $(COMPACT_ECO3)/gds.stamp
+	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(COMPACT_ECO3)/9_eco.def -rd gds_file=$@ -rd top=$(TOP) \
+	  > $(COMPACT_ECO3)/gds.log 2>&1 || { tail -20 $(COMPACT_ECO3)/gds.log; exit 1; }
+.PHONY: compact-eco3-map compact-eco3-edit compact-eco3-route compact-eco3 compact-eco3-gds
+compact-eco3-map: $(COMPACT_ECO3_MAP)/map.tcl
+compact-eco3-edit: $(COMPACT_ECO3)/9a_edit.odb
+compact-eco3-route: $(COMPACT_ECO3)/9b_route.odb
+compact-eco3: $(COMPACT_ECO3)/9_eco.odb
+compact-eco3-gds: $(COMPACT_ECO3)/$(TOP).gds
+
+# release 1.7's views, with parasitics for each corner as release 1.4's
+COMPACT_ECO3_VIEWS := $(COMPACT_ECO3)/views
+$(eval $(call view_rules,$(COMPACT_ECO3_VIEWS),$(COMPACT_ECO3)/9_eco.odb,$(COMPACT_ECO3)/$(TOP).gds,$(COMPACT_VARIABLES)))
+COMPACT_ECO3_CORNER_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(COMPACT_ECO3_VIEWS)/$(TOP)_$(corner).spef)
+$(COMPACT_ECO3_CORNER_SPEFS): $(COMPACT_ECO3_VIEWS)/$(TOP)_%.spef: $(COMPACT_ECO3_VIEWS)/$(TOP).spef
+	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT $(SPEF_SCALE_$*) PF/' $< > $@.new && grep -q '^\*C_UNIT $(SPEF_SCALE_$*) PF$$' $@.new && mv $@.new $@
+$(foreach corner,$(VIEW_CORNERS),$(COMPACT_ECO3_VIEWS)/$(TOP)_$(corner).lib): $(COMPACT_ECO3_VIEWS)/$(TOP)_%.lib: $(COMPACT_ECO3_VIEWS)/$(TOP)_%.spef
+COMPACT_ECO3_VIEW_FILES := $(call view_files,$(COMPACT_ECO3_VIEWS)) $(COMPACT_ECO3_CORNER_SPEFS)
+views: $(COMPACT_ECO3_VIEW_FILES)
+
+# its own checks and its sign-off
+COMPACT_ECO3_CHECK := CHECK_OUT=$(COMPACT_ECO3) CHECK_VARIABLES="$(COMPACT_VARIABLES)"
+.PHONY: compact-eco3-views compact-eco3-read-views compact-eco3-signoff-run compact-eco3-early compact-eco3-early-synth \
+  compact-eco3-scan-sim compact-eco3-x-check compact-eco3-clock-report compact-eco3-loop-report compact-eco3-check-floorplan \
+  compact-eco3-masks compact-eco3-picture
+compact-eco3-views: $(COMPACT_ECO3_VIEW_FILES)
+compact-eco3-read-views: $(COMPACT_ECO3_VIEW_FILES) $(COMPACT_ECO2_VIEW_FILES)
+	python3 scripts/read_views.py $(COMPACT_ECO3_VIEWS) --config $(COMPACT_ECO3_SIGNOFF_CONFIG) --die-def $(COMPACT_ECO3)/9_eco.def \
+	  --same-lef $(COMPACT_ECO2_VIEWS)/$(TOP).lef --corner-spef slow=1.12 typical=1 fast=0.88
+# COMPACT_ECO3_SIGNOFF_OPTIONS, as --record, go to release 1.7's run alone
+COMPACT_ECO3_SIGNOFF_OPTIONS ?=
+compact-eco3-signoff-run: $(COMPACT_ECO3)/design.json $(COMPACT_ECO3)/$(TOP).gds $(COMPACT_ECO2)/9_eco.odb
+	signoff run $(COMPACT_ECO3_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) $(COMPACT_ECO3_SIGNOFF_OPTIONS)
+compact-eco3-early: $(COMPACT_ECO3)/design.json $(COMPACT_ECO3)/9a_edit.odb
+	signoff run $(COMPACT_ECO3_SIGNOFF_CONFIG) --early $(COMPACT_ECO3)/9a_edit.def --out build/signoff/weser_rx_compact_eco3_early
+compact-eco3-early-synth: $(COMPACT_ECO3)/design.json $(COMPACT_ECO3)/synth/$(TOP).v
+	signoff run $(COMPACT_ECO3_SIGNOFF_CONFIG) --early $(COMPACT_ECO3)/synth/$(TOP).v \
+	  --out build/signoff/weser_rx_compact_eco3_early_synth
+compact-eco3-scan-sim: $(COMPACT_ECO3)/9_eco.odb
+	@$(MAKE) --no-print-directory scan-sim GATE_NETLIST=$(COMPACT_ECO3)/9_eco.v SCAN_NETLIST=$(COMPACT_ECO3)/9_eco.v \
+	  SCAN_LOG=$(COMPACT)/5_place.log SCANSIM_OUT=build/scansim_compact_eco3
+compact-eco3-x-check: $(COMPACT_ECO3)/9_eco.odb
+	@$(MAKE) --no-print-directory x-check GATE_NETLIST=$(COMPACT_ECO3)/9_eco.v SCANSIM_OUT=build/scansim_compact_eco3 X_CHECK_ID=57520006
+compact-eco3-clock-report: $(COMPACT_ECO3)/9_eco.odb
+	@$(MAKE) --no-print-directory clock-report CLOCK_DESIGN=$(COMPACT_ECO3)/9_eco.odb $(COMPACT_ECO3_CHECK)
+compact-eco3-loop-report: $(COMPACT_ECO3)/9_eco.odb
+	@$(MAKE) --no-print-directory loop-report LOOP_DESIGN=$(COMPACT_ECO3)/9_eco.odb SIGNOFF_CONFIG=$(COMPACT_ECO3_SIGNOFF_CONFIG) \
+	  $(COMPACT_ECO3_CHECK)
+compact-eco3-check-floorplan: $(COMPACT_ECO3)/9_eco.odb
+	@$(MAKE) --no-print-directory check-floorplan CHECK_PLACED=$(COMPACT_ECO3)/9_eco CHECK_FLOORPLAN=$(COMPACT)/3_scan $(COMPACT_ECO3_CHECK)
+
+# release 1.7 against release 1.6 mask by mask: the same placed cells, and changes on Metal1 to Metal5 alone
+compact-eco3-masks: $(COMPACT_ECO3)/$(TOP).gds $(COMPACT_ECO2)/$(TOP).gds
+	$(PYTHON_EXE) scripts/mask_compare.py $(COMPACT_ECO2)/$(TOP).gds $(COMPACT_ECO3)/$(TOP).gds --allow $(COMPACT_ECO_MASKS) \
+	  > $(COMPACT_ECO3)/masks.log 2>&1 || { cat $(COMPACT_ECO3)/masks.log; exit 1; }
+	@cat $(COMPACT_ECO3)/masks.log
+
+# release 1.7's layout with the spares that it uses marked
+compact-eco3-picture: $(COMPACT_ECO3)/$(TOP)_compact_eco3.png
+$(COMPACT_ECO3)/$(TOP)_compact_eco3.png: $(COMPACT_ECO3)/9_eco.odb $(COMPACT_ECO3_MAP)/map.tcl scripts/layout_picture.py
+	sed -n 's/^  {\(spare_[a-z_0-9]*\)}.*/\1/p' $(COMPACT_ECO3_MAP)/map.tcl > $(COMPACT_ECO3)/used_spares.txt
+	$(PYTHON_EXE) scripts/layout_picture.py $(COMPACT_ECO3)/9_eco.def $@ 800 $(COMPACT_ECO3)/used_spares.txt \
+	  "spares used in release 1.7" > $(COMPACT_ECO3)/picture.log 2>&1 || { tail -20 $(COMPACT_ECO3)/picture.log; exit 1; }
+	@cat $(COMPACT_ECO3)/picture.log
+
+# the patched RTL against release 1.7's final netlist, with the hints of release 1.3's synthesis
+.PHONY: compact-eco3-equiv-final compact-eco3-equiv-final-run
+compact-eco3-equiv-final: $(COMPACT_ECO3)/9_eco.odb $(COMPACT_ECO3)/src.done $(ECO2)/synth/$(TOP).v
+	@$(MAKE) --no-print-directory compact-eco3-equiv-final-run
+compact-eco3-equiv-final-run: RTL_FILES := $(COMPACT_ECO3_RTL_FILES)
+compact-eco3-equiv-final-run: EQUIV_STAGES := $(ECO2)/synth/stages
+compact-eco3-equiv-final-run:
+	@$(call equivalence,$(COMPACT_ECO3)/9_eco.v,$(COMPACT_ECO3)/equiv/final)
+
+LEVEL_weser_rx_compact_eco3 := weser_rx_compact_eco3|weser_rx_compact_eco2|compact-eco3-gds compact-eco3-views compact-eco3-read-views|compact-eco3-signoff-run|compact-eco3-masks compact-eco3-scan-sim compact-eco3-x-check compact-eco3-clock-report compact-eco3-loop-report compact-eco3-check-floorplan
 
 # CI's first step, after every folder that it names is defined
 .PHONY: ci-first

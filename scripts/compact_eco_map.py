@@ -420,6 +420,9 @@ def cones(args):
 
 
 def mapping(args):
+    if args.near_file:
+        args.near = (args.near or []) + [line.strip() for line in open(args.near_file)
+                                         if line.strip() and not line.startswith("#")]
     description = json.load(open(args.description))
     mapped = json.load(open(args.mapped))["modules"][args.module]
     old = read_netlist(args.old, args.top)
@@ -597,6 +600,12 @@ def mapping(args):
         if not points:
             points = [centre(places, words[1]) for words in description["inputs"].values() if words[0] in ("pin", "endpoint")]
         target = mean(points)
+        for pair in args.near or []:
+            name, cell = pair.split("=")
+            if name == flop["name"]:
+                if cell not in places:
+                    sys.exit(f"compact_eco_map: --near {pair} names no placed cell")
+                target = centre(places, cell)
         spare = take(SPARE_FLOP, target, set(fitting))
         assigned[flop["name"]] = spare
         pins = old["cells"][spare]["pins"]
@@ -621,6 +630,10 @@ def mapping(args):
 
     for name in sorted(gates):
         visit(name)
+    # gates on the latest paths take their spares before the others
+    if args.first:
+        order = [name for name in order if re.fullmatch(args.first, name)] + \
+            [name for name in order if not re.fullmatch(args.first, name)]
 
     def load_points(bit):
         points = []
@@ -648,8 +661,10 @@ def mapping(args):
                     continue
                 if bit in driven_by:
                     neighbours.append(driven_by[bit])
-                elif bit in sources and sources[bit][0] in ("pin", "endpoint", "new"):
+                elif bit in sources and sources[bit][0] in ("pin", "endpoint"):
                     points.append(centre(places, sources[bit][1]))
+                elif bit in sources and sources[bit][0] == "new":
+                    points.append(centre(places, assigned[sources[bit][1]]))
             for kind, load in gate_loads.get(gates[name]["out"], []):
                 if kind == "gate":
                     neighbours.append(load)
@@ -664,6 +679,8 @@ def mapping(args):
         held = {}
         for pair in args.near or []:
             name, cell = pair.split("=")
+            if name in {flop["name"] for flop in description["flops"]}:
+                continue
             if name not in gates or cell not in places:
                 sys.exit(f"compact_eco_map: --near {pair} names no mapped gate or no placed cell")
             held[name] = centre(places, cell)
@@ -941,6 +958,8 @@ def main():
     step.add_argument("--net-prefix", default="compact_eco_net", help="names of the new nets")
     step.add_argument("--spread", action="store_true", help="place each gate at the mean of all the pins that it joins")
     step.add_argument("--near", action="append", metavar="GATE=CELL", help="with --spread, a mapped gate aimed at a placed cell")
+    step.add_argument("--near-file", help="--near pairs, one a line")
+    step.add_argument("--first", help="mapped gates, as a regex, that take their spares before the others")
     step.add_argument("--tcl", required=True)
     step.add_argument("--table", required=True)
     args = parser.parse_args()
