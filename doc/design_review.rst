@@ -10,8 +10,8 @@ records) after run R03, G1 to G3 from a review of release 1.0 after run R07, whi
 rebuilt it once more from a clean checkout, H1 and H2 from a review of release 1.1 after
 run R10, I1 to I5 from the work on release 1.3 up to its closing run, and C1 and C2 from a
 review of the plan of release 1.4, the compact derivative, and K1 to K4 with one checked
-non-fault from a review of release 1.5's plan and of the sign-off of every level, and L1
-to L4 from the work on release 1.6. Run names refer to the testbench runs listed in
+non-fault from a review of release 1.5's plan and of the sign-off of every level, L1
+to L4 from the work on release 1.6, and L5 and L6 from the work on release 1.7. Run names refer to the testbench runs listed in
 ``tb/README.rst`` and to the project's own scripts.
 
 .. list-table::
@@ -435,8 +435,8 @@ to L4 from the work on release 1.6. Run names refer to the testbench runs listed
        release 1.5's RTL (``irq`` high, a record where none is expected) and pass on
        release 1.6's; ``held early``, ``free 0`` and ``free 3`` check the window's edges;
        the slot writer's unit test checks writes a cycle before, at and after
-       ``burst_formed`` and a delivered stream's write in between. One flag a carrier
-       cannot mark two bursts at once (release notes, release 1.6, known limit).
+       ``burst_formed`` and a delivered stream's write in between. Release 1.6's one flag a
+       carrier could not mark two bursts at once (L5).
    * - L3
      - The mapping of release 1.5 compares netlists on random words, which almost never
        reach a last beat, so it took ``burst_formed`` for a constant and built 93 gates,
@@ -462,3 +462,33 @@ to L4 from the work on release 1.6. Run names refer to the testbench runs listed
      - R30: the sign-off's setup slack +0.546 ns at the slow corner on the new path to
        ``wr_ev_valid``, the design's worst, and hold +0.060 ns; the name check stops the map
        with release 1.5's names (``compact_eco_net_13`` and others).
+   * - L5
+     - Release 1.6 keeps one ``overrun_erase`` bit a carrier. A write by a stream that has
+       delivered its next frame while the carrier's burst is pending set only that bit, which
+       the pending burst's last beat consumed, so the next burst left unflagged with the
+       frame after's data, with no count, no ``ERASED_LAST`` bit and no record. Samples 17
+       to 283 of the frame after, written during one held drain, were enough.
+     - high
+     - ``overrun_next`` a carrier, set by such a write and handed to ``overrun_erase`` when
+       the pending burst's last beat is formed; such a write logs one ``OVERRUN`` event for
+       the next burst (release 1.7). The plan's release 1.7 logic and the interface's
+       overrun window state it.
+     - The next-burst case in the bench's ``backpressure`` run fails on release 1.6's RTL at
+       the next drain's first beat (``m_axis_tuser`` 0x06E where 0x800 is expected) and
+       passes on release 1.7's at ``FF_TAPS`` 2 and 4 (R34 at 2, 3 and 4); the slot writer's
+       unit test fails 4,878 of its checks on release 1.6's slot writer (``make
+       compact-eco3-unit-wrong``) and passes 785,089 on release 1.7's; the model's tests
+       state both erasures and the single event.
+   * - L6
+     - The spare groups near the writer have few ``nand2``, ``nor2`` and inverters left after
+       releases 1.5 and 1.6. The first automatic map of release 1.7 took the carrier
+       decodes to the demapper's groups 1.7 mm away, and the flow read -5.2 ns; with the
+       gates before the writer placed by hand, the branches of ``~burst_formed`` to other
+       groups still cost the released path to ``wr_ev_valid`` 0.35 ns.
+     - high
+     - The write condition from registers alone, ``burst_formed`` in the last gate before
+       the loads only, a hand placement of every gate and flop
+       (``flow/overrun_next_spares.txt``), ``a21oi`` and ``mux2`` cells in the place of
+       missing ``nor2`` cells, and ``buf_2`` repeaters on the long branches.
+     - R33: the flow's worst setup slack +0.506 ns (release 1.6's path) and +0.719 ns
+       through the new cells; the sign-off's slack check +0.207 ns setup, +0.060 ns hold.

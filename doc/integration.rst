@@ -347,6 +347,28 @@ Its worst setup path is the new one into the slot writer, at +0.546 ns against r
 1.5's +0.672 ns; hold (+0.060 ns), power on the workload (11.03 mW) and the static drop
 (0.23%) are release 1.5's within the rounding of the run records (R31).
 
+Release 1.7
+-----------
+
+Release 1.7 mends the slot writer's overrun flag. A stream that has delivered its next frame
+and writes the frame after while its carrier's burst is still pending, after back-pressure
+on ``m_axis``, now erases the carrier's next burst as well, which release 1.6 let leave
+unflagged with the wrong frame's data. The next burst leaves as a single erased beat with its
+count in ``ERASED``, its bit in ``ERASED_LAST`` and one ``OVERRUN`` record. ``ID`` and the
+low word of ``vendor_n_imp_id`` read 0x5752_0006. Firmware needs no change.
+
+The change is a metal-only ECO on release 1.6's routed layout: every cell keeps its place
+and size, the masks to make again are Metal1 to Metal5 and Via1 to Via4 (``make
+compact-eco3-masks``), and the abstract equals release 1.6's line for line (``make
+compact-eco3-read-views``). The chip takes release 1.7's GDS, netlists, SPEF of each corner,
+timing models and SDC, which ``make compact-eco3-views`` writes into
+``build/compact_eco3/views``. The port budgets, the chains and the clock tree are release
+1.4's. Release 1.7 uses 56 of the 103 spare gates and 6 of the 19 spare flops that release
+1.6 left, and leaves 47 gates and 13 flops.
+
+Its worst setup path is a new one, into carrier 4's flag for the next burst, at +0.207 ns
+against release 1.6's +0.546 ns; hold is +0.060 ns (R33).
+
 Not checked
 -----------
 

@@ -78,7 +78,7 @@ General registers
 =======  ================  ======  ==============================================================
 offset   name              access  content (reset value)
 =======  ================  ======  ==============================================================
-0x000    ``ID``            RO      0x5752_0005
+0x000    ``ID``            RO      0x5752_0006
 0x004    ``CONFIG``        RO      ``FF_TAPS`` [2:0], number of error records [7:4] (4)
 0x008    ``STATUS``        RO      drain active [0], correlator active [1], drain window
                                    missed [2], ``taps_valid`` [13:8], ``timing_valid``
@@ -98,7 +98,7 @@ offset   name              access  content (reset value)
 ``ID`` holds 0x5752 in bits [31:16] and the function's revision in bits [15:0]: 1 for
 release 1.0, 2 for release 1.1 and for release 1.2 (a speed grade of release 1.1's function),
 3 for release 1.3 and for release 1.4 (release 1.3's function in a compact outline), 4
-for release 1.5 and 5 for release 1.6. ``ERASED_LAST`` exists from release 1.1; release 1.0 reads zero at its
+for release 1.5, 5 for release 1.6 and 6 for release 1.7. ``ERASED_LAST`` exists from release 1.1; release 1.0 reads zero at its
 offset. ``STATUS`` bit [2] exists from release 1.3; earlier releases read it as 0.
 
 In ``STATUS``, ``timing_valid`` [c] sets when the correlator writes carrier ``c``'s result
@@ -182,7 +182,7 @@ at one sample in 12 cycles), so an overtaken drain is always one that misses the
 signalling bit is set (below). It rises after the setting edge with the bit, and falls
 after the edge of the clearing write or with the core reset.
 
-Overrun window (release 1.6). A carrier's burst can be erased by a buffer write into its
+Overrun window (releases 1.6 and 1.7). A carrier's burst can be erased by a buffer write into its
 region, which its two streams write from sample 17 of a frame, from the drain's start until
 the engine forms the burst's last beat. That beat is formed at least one cycle before it is
 first offered on ``m_axis``, and while ``m_axis_tready`` is low the engine forms a beat only
@@ -190,11 +190,15 @@ into a free place of the demapper's two-beat output buffer, so a burst whose las
 offered, or waits behind the offered beat, stays whole. An erased burst always shows its
 erasure four ways: the erased flag on its last beat, one ``OVERRUN`` record (class UED,
 reader 2), one count in ``ERASED`` and its bit in ``ERASED_LAST``. A write by a stream that
-has already delivered its ``s_axis_tlast`` for the frame erases the carrier's next burst
-instead, also when it comes after the current burst's last beat is formed. Releases 1.0 to
-1.5 keep a burst open to erasure until the cycle after its last beat's handshake, and log a
-write that comes after the last beat is formed while the burst leaves unflagged and
-uncounted.
+has already delivered its ``s_axis_tlast`` for the frame erases the carrier's next burst, also
+when it comes after the current burst's last beat is formed, and while the current burst is
+pending it erases that burst as well (release 1.7). Each write that erases a burst not yet
+erased logs one ``OVERRUN`` event, so a write that erases the pending and the next burst at
+once logs one event for both, and a write whose bursts are already erased logs none. Release
+1.6 erases only the pending burst in that case, and the next burst only if the stream writes
+again after the pending burst's last beat is formed. Releases 1.0 to 1.5 keep a burst open to
+erasure until the cycle after its last beat's handshake, and log a write that comes after the
+last beat is formed while the burst leaves unflagged and uncounted.
 
 Word 137 (release 1.6). A carrier is correlated once both its streams have written word 137
 (sample 283) in the frame. A stream whose frame ends with ``s_axis_tlast`` on sample 283
@@ -208,7 +212,7 @@ Error-record bank
 =======================  =====================  ======  =========================================
 offset                   name                   access  content (reset value)
 =======================  =====================  ======  =========================================
-0x100, 0x104             ``vendor_n_imp_id``    RO      low 0x5752_0005 (as ``ID``), high 0
+0x100, 0x104             ``vendor_n_imp_id``    RO      low 0x5752_0006 (as ``ID``), high 0
 0x108, 0x10C             ``bank_info``          RO      records [7:0] (4), layout version [15:8] (1)
 0x110, 0x114             ``valid_summary``      RO      record ``i`` valid in bit ``i`` (0)
 0x140 + 64i, +4          ``control_i``          RW      see below (0x0000_000D)
@@ -300,6 +304,10 @@ beat is formed, before that beat's handshake           erased flag 0, no record,
                                                        ``ERASED``, its ``ERASED_LAST`` bit 0;
                                                        a stream that has delivered its next
                                                        frame erases the next burst instead
+write by a stream that has delivered its next frame    (release 1.7) both bursts are erased; the
+while its carrier's burst is pending                   next leaves as a single erased beat, and
+                                                       one ``OVERRUN`` event is logged unless
+                                                       both were erased already
 correlator and engine on the read path                 never at once: a carrier that becomes
                                                        ready during a drain is skipped, and a
                                                        drain waits until the correlator is idle

@@ -1519,12 +1519,96 @@ detailed router also moved two untouched nets aside for them,
 design differs from release 1.5's in 58 nets, the bound of the configuration's goal
 ``nets_rerouted``. The spare set keeps 103 gates and 19 flops.
 
-Known limits. One ``overrun_erase`` bit a carrier cannot mark two bursts. A write by a
-stream that has delivered its next frame while its carrier's burst is still pending erases
-the pending burst, and the next burst is erased only if that stream writes again after the
-pending burst's last beat is formed. A stream would have to write its whole next frame
-during one drain for the next burst to leave unflagged, which takes back-pressure of more
-than a frame.
+Release 1.7
+-----------
+
+Release 1.7 gives the slot writer a second flag a carrier, for the carrier's next burst, and
+raises the revision in ``ID`` and ``vendor_n_imp_id`` to 6. It is a metal-only ECO of
+release 1.6's routed database on the spare cells that releases 1.5 and 1.6 left free, built
+in ``build/compact_eco3`` as the level ``weser_rx_compact_eco3``. Its RTL is release 1.0's
+with the patches of releases 1.1, 1.3, 1.5, 1.6 and 1.7 (``eco/overrun_next_rtl.patch``).
+Releases 1.0 to 1.6 stay as they are.
+
+Logic. A write by a stream that has delivered its next frame while its carrier's burst is
+pending erases the pending burst, as ``overrun_erase`` already does, and sets
+``overrun_next``, which holds until the pending burst's last beat is formed and then passes
+to ``overrun_erase``. Per carrier ``c``, with ``write`` the carrier's one-hot beat write by a
+delivered stream while ``pending[c]`` is set:
+
+::
+
+   overrun_next  <= (overrun_next | write) & pending
+   keep           = (overrun_next | ~burst_formed) & (write ? overrun_next : overrun_erase)
+   overrun_erase <= overrun_set | keep
+   wr_ev_valid   <= |(overrun_set & ~keep)
+
+``keep`` is the flag that the carrier's burst after this cycle already has. In the
+``burst_formed`` cycle it is ``overrun_next``, which hands the flag over. A write that newly
+sets ``overrun_next`` keeps nothing, so it logs one ``OVERRUN`` event even when the pending
+burst is erased already, and a write that erases both bursts logs one event for the two.
+``overrun_next`` is only ever set together with ``overrun_erase``, so outside the
+``burst_formed`` cycle ``keep`` may read either. The write is taken from registers alone
+(``pending``, not ``pending & ~burst_formed``): in the ``burst_formed`` cycle such a write
+already erases the next burst through ``overrun_set``, and the flag that it leaves set for one
+cycle more reads as the same erasure. ``burst_formed`` reaches only the last gate before the
+loads of the old ``~kept`` net.
+
+The patched RTL synthesizes to 4,918 flops, 6 more than release 1.6. ``make
+compact-eco3-equiv-synth`` proves the patched RTL equal to its synthesized netlist.
+
+Mapping onto release 1.6's spares. ``scripts/overrun_next_cones.py`` finds in release 1.6's
+netlist each net that the change reads and proves it by its exact function over the
+registers that it reads: the ``~burst_formed`` gate of each carrier, the beat write, the
+decodes of carriers 0 and 4, ``stream[3:2] != 1`` and ``stream[2:1] != 1``, and the two
+halves of ``delivered[sample_stream]`` for ``stream[1]`` 0 and 1 (equal on the twelve valid
+streams). In release 1.6 each carrier's ``overrun_erase & ~burst_formed`` is one ``nand2``
+whose two loads are the flag's next state and the record's cone, and both loads take the
+new ``~keep``. The cones are written as spare cells, since the spare groups near the writer
+have few ``nand2``, ``nor2`` and inverters left: an ``a21oi`` with both AND inputs joined
+serves as a ``nor2``, and ``next ? pending : write`` as a ``mux2`` serves as the flag's next
+state for carrier 2. A first automatic map took the decode gates to the demapper's groups,
+1.7 mm away, and its flow timing read -5.2 ns, so ``flow/overrun_next_spares.txt`` names the
+spare of every gate and flop. Each carrier's last two gates before the writer (the ``mux2``
+and ``o21ai`` of ``keep``) stand in one group between that carrier's ``~burst_formed`` gate
+and the writer, one group a carrier, as each of the six nearest groups has one free ``o21ai``
+and one free ``mux2``. A ``buf_2`` beside four of the ``o21ai`` drives the way to the writer,
+three beside ``~burst_formed`` gates take the branch to another group (without them the
+released path to ``wr_ev_valid`` lost 0.35 ns), and one carries the delivered write east.
+
+=================  ======================================================================
+cells              use
+=================  ======================================================================
+6 ``sdfrbpq``      ``overrun_next[0..5]``, spare flops on ``clk`` with the flags' core
+                   reset, already on the clock tree and the chains
+6 ``o21ai``,       ``~keep`` and the ``mux2`` before it, one pair a carrier
+6 ``mux2``
+1 ``mux2``,        ``delivered[sample_stream]`` and the delivered write
+1 ``nand2``
+4 ``nor2``         the decodes of carriers 1, 2, 3 and 5
+6 ``nand2``,       the write of each carrier (pending and decoded, then with the delivered
+3 ``nor2``,        write)
+3 ``a21oi``
+16 cells           ``overrun_next``'s next state (a ``nor2``, an inverter and a ``nor2`` or
+                   ``a21oi`` for five carriers, one ``mux2`` for carrier 2)
+10 ``buf_2``       repeaters, and ``ID`` bits 0 and 1
+=================  ======================================================================
+
+The change uses 56 of the 103 spare gates that release 1.6 left and 6 of the 19 spare flops.
+Every touched net stays within the fanout limit of 8. ``ID``'s bit 0 returns to release
+1.5's net and bit 1 to release 1.4's.
+
+Timing. The sign-off's timing gives +0.207 ns of setup slack at the slow corner (R33's slack
+check, R34), on carrier 4's flag: the decode of carrier 4 in release 1.6's netlist, 600 um to
+the carrier's gates in ``spare_sequencer_1``, and its next state in
+``spare_engine_control_1``. Hold is +0.060 ns. The flow's own timing reads +0.506 ns, release
+1.6's worst path, which the change does not touch, and +0.719 ns through the new cells.
+
+Nets rerouted. 131 nets change their pins: the 56 new nets, the 30 ties that the used spares
+leave, and 45 released nets (the cone inputs, the 6 ``~kept`` nets that hand their loads to
+the new gates, the used flops' chain links and release 1.6's two ``ID`` nets). The detailed
+router also moved 7 untouched nets aside, so the routed design differs from release 1.6's in
+138 nets, the bound of the configuration's goal ``nets_rerouted``. The spare set keeps 47
+gates and 13 flops.
 
 Sign-off of every level
 -----------------------

@@ -440,13 +440,6 @@ of word 137, because the samples before it are dropped. ``mark_apart`` fails on 
 only through its ``STATUS`` reads: there the stale mark makes the next frame correlate early,
 which changes the result only for a burst at the edge of the timing search.
 
-Known limit. One ``overrun_erase`` bit a carrier cannot mark two bursts. A write by a stream
-that has already delivered its next frame, while its carrier's burst is still pending,
-erases the pending burst, and the next burst is erased only if that stream writes again
-after the pending burst's last beat is formed. It would leave unflagged only after
-back-pressure of more than a frame, in which the stream wrote its whole next frame during
-one drain. No test drives that case.
-
 In CI the four releases' patches are applied, the patched RTL is proved equal to its
 synthesized netlist, the unit tests and the wrong copy run in the patched copy, the early
 sign-off reads the synthesized netlist with release 1.6's constraints, and the bench,
@@ -457,6 +450,54 @@ does not build release 1.6's layout.
 The ECO starts from release 1.5's routed database as ``make`` builds it. On the machine of
 2026-12-23 ``make`` rebuilt the routed DEFs of releases 1.1, 1.4 and 1.5 bit for bit (sha256
 beginning ``b8127185f905e976``, ``1865d00cc8095c7e`` and ``5eba9665f3d5a66c``).
+
+Release 1.7
+-----------
+
+Release 1.7 is a metal-only ECO of release 1.6 on the spare cells that releases 1.5 and 1.6
+left, so the chip keeps release 1.4's base layers. It mends the slot writer's overrun flag:
+a write by a stream that has delivered its next frame while its carrier's burst is pending
+now erases the carrier's next burst as well as the pending one, where release 1.6 let the
+next burst leave unflagged with the following frame's data. ``ID`` and the low word of
+``vendor_n_imp_id`` read 0x5752_0006. The behaviour is specified in ``doc/interface.rst``
+("Overrun window (releases 1.6 and 1.7)"). The RTL change is the patch
+``eco/overrun_next_rtl.patch``, applied after those of releases 1.1, 1.3, 1.5 and 1.6 to a
+copy of the tree under ``build/compact_eco3/src``, with the bench and unit-test patches
+``eco/overrun_next_bench.patch`` and ``eco/overrun_next_unit.patch``. Its sign-off level is
+``weser_rx_compact_eco3``.
+
+==============================  ==========================================================
+item                            release 1.7
+==============================  ==========================================================
+patched RTL against synthesis   EQUIVALENT (``make compact-eco3-equiv-synth``), 4,918 flops
+patched RTL against the layout  EQUIVALENT (``make compact-eco3-equiv-final``, R33)
+unit tests                      slot writer 785,089 checks, drain window 365,352, the engine
+                                6,945, err_bank 2,083, ``ERASED_LAST`` 323, slot port 1,
+                                all passed
+wrong copy                      release 1.6's slot writer fails 4,878 of the slot writer's
+                                checks (``make compact-eco3-unit-wrong``)
+new bench case                  the next-burst case of ``backpressure`` fails on release
+                                1.6's RTL at the next drain's first beat and passes on
+                                release 1.7's
+mapping onto the spares         56 of the 103 spare gates and 6 of the 19 spare flops left
+                                by release 1.6, every gate placed by
+                                ``flow/overrun_next_spares.txt``, every touched net within
+                                8 loads
+cells changed, nets rerouted    0 added, removed, moved or resized; 138 nets (bound 138),
+                                131 whose pins change and 7 that the router moved aside
+masks changed                   Metal1 to Metal5 and Via1 to Via4 (``make
+                                compact-eco3-masks``)
+new paths, setup and hold       +0.207 ns setup at the slow corner (the design's worst),
+                                +0.060 ns hold (R33, the sign-off's slack check)
+==============================  ==========================================================
+
+The bench reaches the case at the ports with a held drain: after a core reset, the next frame
+arrives during the held drain, stream 0 delivers it and writes samples 0 to 283 of the frame
+after, and the next drain then leaves carrier 0 as a single erased beat with its count, its
+``ERASED_LAST`` bit and one ``OVERRUN`` record. A write that erases the pending and the next
+burst at once needs a stream that delivers a frame too short to write a word, which the next
+drain erases for framing anyway, so only the unit test and the model's tests check its single
+event.
 
 Sign-off of every level
 -----------------------
