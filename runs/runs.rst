@@ -65,6 +65,9 @@ r30 release 1.6 ECO, map 5     ECO, part  57,794    -0.127   -0.127   +0.060    
 r30 release 1.6 ECO, map 6     ECO, part  57,794    +0.546   0        +0.060    0      n/a      833,826
 r31 release 1.6, bound 56      sign-off   57,794    +0.546   0        +0.060    0      0        833,826
 r32 release 1.6                sign-off   57,794    +0.546   0        +0.060    0      0        833,826
+r33 release 1.7 ECO, map 1     flow       57,794    -5.158   n/a      +0.049    0      n/a      833,826
+r33 release 1.7 ECO, map 5     ECO, part  57,794    +0.207   0        +0.060    0      n/a      833,826
+r34 release 1.7                sign-off   57,794    +0.207   0        +0.060    0      0        833,826
 =============================  =========  ========  =======  =======  ========  =====  =======  =========
 
 The grade's rows (r11 to r14) are timed at its period of 7.692 ns, the others at 8.695 ns.
@@ -73,14 +76,14 @@ timing after routing, with the kit's Liberty and the router's extraction (R19). 
 nets had no parasitics (R08), so not comparable. ``ECO, part``: the ECO of release 1.1 on
 release 1.0's routed database, with some of the sign-off's checks (R08), or the ECO of
 release 1.3 on release 1.1's (R15), or of release 1.5 on release 1.4's (R25), or of release 1.6 on release 1.5's with the
-sign-off's slack check (R30); the overflow column then gives the ECO router's
+sign-off's slack check (R30), or of release 1.7 on release 1.6's with that check (R33); the overflow column then gives the ECO router's
 violations. ``n/a``: the run did not reach
 that stage or did not read that figure. At placement the design of R05 gives WNS +0.30 ns and TNS 0 in
 the flow's own timing with ideal clocks. ``runs/signoff.csv`` holds
 the figures of R05 (``weser_rx``), of R09's ECO (``weser_rx_eco1``), of R13's grade
 (``weser_rx_130``), of R16's ECO of release 1.3 (``weser_rx_eco2``), of R20's release
-1.4 (``weser_rx_compact``), of R27's release 1.5 (``weser_rx_compact_eco1``) and of R31's release
-1.6 (``weser_rx_compact_eco2``) that the
+1.4 (``weser_rx_compact``), of R27's release 1.5 (``weser_rx_compact_eco1``), of R31's release
+1.6 (``weser_rx_compact_eco2``) and of R34's release 1.7 (``weser_rx_compact_eco3``) that the
 sign-off command compares on later runs; the command wrote it.
 R04 checked the project's own scripts and R06 read the hand-off views of R05's layout, so
 neither adds a row.

@@ -69,6 +69,20 @@ weser_rx_compact_eco2,setup_slack_ns,0.546434
 weser_rx_compact_eco2,synth_cells,57792
 weser_rx_compact_eco2,timed_endpoints,23656
 weser_rx_compact_eco2,wire_length_um,3.01544e+06
+weser_rx_compact_eco3,bench_slot_drain_cycles,1654
+weser_rx_compact_eco3,cell_area_um2,833826
+weser_rx_compact_eco3,core_area_um2,2.52564e+06
+weser_rx_compact_eco3,die_area_um2,2.72734e+06
+weser_rx_compact_eco3,excepted_endpoints,5914
+weser_rx_compact_eco3,exceptions,10
+weser_rx_compact_eco3,hold_slack_ns,0.059921
+weser_rx_compact_eco3,max_delays_ns,8.695
+weser_rx_compact_eco3,period_ns,8.695
+weser_rx_compact_eco3,power_mw,11.0383
+weser_rx_compact_eco3,setup_slack_ns,0.206971
+weser_rx_compact_eco3,synth_cells,57792
+weser_rx_compact_eco3,timed_endpoints,23668
+weser_rx_compact_eco3,wire_length_um,3.04408e+06
 weser_rx_eco1,bench_slot_drain_cycles,1654
 weser_rx_eco1,cell_area_um2,830135
 weser_rx_eco1,core_area_um2,3.36656e+06
