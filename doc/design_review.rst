@@ -491,4 +491,4 @@ to L4 from the work on release 1.6, and L5 and L6 from the work on release 1.7. 
        (``flow/overrun_next_spares.txt``), ``a21oi`` and ``mux2`` cells in the place of
        missing ``nor2`` cells, and ``buf_2`` repeaters on the long branches.
      - R33: the flow's worst setup slack +0.506 ns (release 1.6's path) and +0.719 ns
-       through the new cells; the sign-off's slack check +0.207 ns setup, +0.060 ns hold.
+       through the new cells; the sign-off's slack check +0.207 ns setup, +0.060 ns hold; the same in R34 and R35.

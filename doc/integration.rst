@@ -350,7 +350,8 @@ Its worst setup path is the new one into the slot writer, at +0.546 ns against r
 Release 1.7
 -----------
 
-Release 1.7 mends the slot writer's overrun flag. A stream that has delivered its next frame
+Release 1.7 mends the slot writer's overrun flag. It is commit ``492547b``, signed off by
+its release run R35. A stream that has delivered its next frame
 and writes the frame after while its carrier's burst is still pending, after back-pressure
 on ``m_axis``, now erases the carrier's next burst as well, which release 1.6 let leave
 unflagged with the wrong frame's data. The next burst leaves as a single erased beat with its
@@ -367,7 +368,8 @@ timing models and SDC, which ``make compact-eco3-views`` writes into
 1.6 left, and leaves 47 gates and 13 flops.
 
 Its worst setup path is a new one, into carrier 4's flag for the next burst, at +0.207 ns
-against release 1.6's +0.546 ns; hold is +0.060 ns (R33).
+against release 1.6's +0.546 ns; hold (+0.060 ns), power on the workload (11.04 mW) and the
+static drop (0.23%) are release 1.6's within the rounding of the run records (R34, R35).
 
 Not checked
 -----------

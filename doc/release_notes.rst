@@ -454,8 +454,9 @@ beginning ``b8127185f905e976``, ``1865d00cc8095c7e`` and ``5eba9665f3d5a66c``).
 Release 1.7
 -----------
 
-Release 1.7 is a metal-only ECO of release 1.6 on the spare cells that releases 1.5 and 1.6
-left, so the chip keeps release 1.4's base layers. It mends the slot writer's overrun flag:
+Release 1.7 is commit ``492547b``, signed off by its release run R35 (SIGNOFF PASS, 30
+checks, every figure within R34's recorded rows). It is a metal-only ECO of release 1.6 on
+the spare cells that releases 1.5 and 1.6 left, so the chip keeps release 1.4's base layers. It mends the slot writer's overrun flag:
 a write by a stream that has delivered its next frame while its carrier's burst is pending
 now erases the carrier's next burst as well as the pending one, where release 1.6 let the
 next burst leave unflagged with the following frame's data. ``ID`` and the low word of
@@ -487,8 +488,12 @@ cells changed, nets rerouted    0 added, removed, moved or resized; 138 nets (bo
                                 131 whose pins change and 7 that the router moved aside
 masks changed                   Metal1 to Metal5 and Via1 to Via4 (``make
                                 compact-eco3-masks``)
+bench, coverage, mutants        passed at ``FF_TAPS`` 2, 3 and 4, 30 of 30 mutants and 19
+                                of 20 control mutants caught (the survivor of release 1.0)
+sign-off runs                   R34: SIGNOFF PASS with ``--record``; R35, the release run:
+                                SIGNOFF PASS
 new paths, setup and hold       +0.207 ns setup at the slow corner (the design's worst),
-                                +0.060 ns hold (R33, the sign-off's slack check)
+                                +0.060 ns hold (R33, R34, R35)
 ==============================  ==========================================================
 
 The bench reaches the case at the ports with a held drain: after a core reset, the next frame
@@ -498,6 +503,18 @@ after, and the next drain then leaves carrier 0 as a single erased beat with its
 burst at once needs a stream that delivers a frame too short to write a word, which the next
 drain erases for framing anyway, so only the unit test and the model's tests check its single
 event.
+
+In CI the five releases' patches are applied, the patched RTL is proved equal to its
+synthesized netlist, the unit tests and the wrong copy run in the patched copy, the early
+sign-off reads the synthesized netlist with release 1.7's constraints, and the bench,
+coverage and mutant checks run on the patched copy (``make compact-eco3-equiv-synth
+compact-eco3-unit compact-eco3-unit-wrong compact-eco3-early-synth compact-eco3-bench``). CI
+does not build release 1.7's layout.
+
+The ECO starts from release 1.6's routed database as ``make`` builds it. A clean clone of
+``492547b`` rebuilt the routed DEFs of releases 1.4, 1.5, 1.6 and 1.7 bit for bit as the
+main build's (sha256 beginning ``1865d00cc8095c7e``, ``5eba9665f3d5a66c``,
+``c13790517bc5bc16`` and ``3e98c2cc2ee6cd7e``, R35).
 
 Sign-off of every level
 -----------------------

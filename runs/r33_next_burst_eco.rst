@@ -84,6 +84,12 @@ gives 131 with changed pins and 7 with the same pins and another route: ``_00725
 ``_014568_``, ``_021763_``, ``_025336_``, ``_025362_``, ``_028436_`` and
 ``u_regs.u_err_bank.u_record[0].buffer_q[0]``. The configuration's bound is 138.
 
+The proofs of ``scripts/overrun_next_cones.py`` were seen to fail on wrong inputs, each in a
+copy of the script with one constant changed: with the inverter of ``stream[2]`` named as
+that of ``stream[1]`` it stops with ``overrun_next_cones: _047631_ Y is not ~stream[1]``,
+and with the two halves of ``delivered[sample_stream]`` swapped it stops on a register
+outside the net's support.
+
 Checks on the routed ECO
 ------------------------
 

@@ -68,6 +68,7 @@ r32 release 1.6                sign-off   57,794    +0.546   0        +0.060    
 r33 release 1.7 ECO, map 1     flow       57,794    -5.158   n/a      +0.049    0      n/a      833,826
 r33 release 1.7 ECO, map 5     ECO, part  57,794    +0.207   0        +0.060    0      n/a      833,826
 r34 release 1.7                sign-off   57,794    +0.207   0        +0.060    0      0        833,826
+r35 release 1.7                sign-off   57,794    +0.207   0        +0.060    0      0        833,826
 =============================  =========  ========  =======  =======  ========  =====  =======  =========
 
 The grade's rows (r11 to r14) are timed at its period of 7.692 ns, the others at 8.695 ns.
