@@ -470,9 +470,9 @@ to L4 from the work on release 1.6, and L5 and L6 from the work on release 1.7. 
        to 283 of the frame after, written during one held drain, were enough.
      - high
      - ``overrun_next`` a carrier, set by such a write and handed to ``overrun_erase`` when
-       the pending burst's last beat is formed; such a write logs one ``OVERRUN`` event for
-       the next burst (release 1.7). The plan's release 1.7 logic and the interface's
-       overrun window state it.
+       the pending burst's last beat is formed; such a write logs one ``OVERRUN`` event, for
+       both bursts when it erases the pending burst too (release 1.7). The plan's release 1.7
+       logic and the interface's overrun window state it.
      - The next-burst case in the bench's ``backpressure`` run fails on release 1.6's RTL at
        the next drain's first beat (``m_axis_tuser`` 0x06E where 0x800 is expected) and
        passes on release 1.7's at ``FF_TAPS`` 2 and 4 (R34 at 2, 3 and 4); the slot writer's

@@ -322,15 +322,16 @@ records: setup +0.672 ns, hold +0.060 ns, 11.03 mW on the workload and a static 
 Release 1.6
 -----------
 
-Release 1.6 mends two faults of the slot writer's flags. It is commit ``835c59f``, signed
-off by its release run R32. A stream whose frame ends with
-``s_axis_tlast`` on sample 283 no longer costs its carrier the next frame's burst, and a
-buffer write that comes after a burst's last beat is formed no longer logs an ``OVERRUN``
-record and raises ``irq`` for a burst that leaves unflagged. From release 1.6 a burst whose
-last beat is formed stays whole, and every erasure shows on the last beat's flag, in
-``ERASED``, in ``ERASED_LAST`` and in one record (``doc/interface.rst``, Overrun window).
-``ID`` and the low word of ``vendor_n_imp_id`` read 0x5752_0005. Firmware needs no change,
-and the decoder keeps reading the erased flag on each burst's last beat.
+Release 1.6 mends two faults of the slot writer's flags. It is commit ``835c59f``, signed off
+by its release run R32. A stream whose frame ends with ``s_axis_tlast`` on sample 283 no longer
+costs its carrier the next frame's burst, and a buffer write that comes after a burst's last
+beat is formed no longer logs an ``OVERRUN`` record and raises ``irq`` for a burst that leaves
+unflagged. From release 1.6 a burst whose last beat is formed stays whole, and every erasure
+shows on the last beat's flag, in ``ERASED``, in ``ERASED_LAST`` and in one record, which one
+write that erases the pending and the next burst at once (release 1.7) logs for both
+(``doc/interface.rst``, Overrun window). ``ID`` and the low word of ``vendor_n_imp_id`` read
+0x5752_0005. Firmware needs no change, and the decoder keeps reading the erased flag on each
+burst's last beat.
 
 The change is a metal-only ECO on release 1.5's routed layout. Every cell keeps its place
 and size, so the chip keeps release 1.4's base layers; the masks to make again are Metal1
@@ -350,13 +351,14 @@ Its worst setup path is the new one into the slot writer, at +0.546 ns against r
 Release 1.7
 -----------
 
-Release 1.7 mends the slot writer's overrun flag. It is commit ``492547b``, signed off by
-its release run R35. A stream that has delivered its next frame
-and writes the frame after while its carrier's burst is still pending, after back-pressure
-on ``m_axis``, now erases the carrier's next burst as well, which release 1.6 let leave
-unflagged with the wrong frame's data. The next burst leaves as a single erased beat with its
-count in ``ERASED``, its bit in ``ERASED_LAST`` and one ``OVERRUN`` record. ``ID`` and the
-low word of ``vendor_n_imp_id`` read 0x5752_0006. Firmware needs no change.
+Release 1.7 mends the slot writer's overrun flag. It is commit ``492547b``, signed off by its
+release run R35. A stream that has delivered its next frame and writes the frame after while
+its carrier's burst is still pending, after back-pressure on ``m_axis``, now erases the
+carrier's next burst as well, which release 1.6 let leave unflagged with the wrong frame's
+data. The next burst leaves as a single erased beat with its count in ``ERASED``, its bit in
+``ERASED_LAST`` and one ``OVERRUN`` record, which it shares with the pending burst when one
+write erases both. ``ID`` and the low word of ``vendor_n_imp_id`` read 0x5752_0006. Firmware
+needs no change.
 
 The change is a metal-only ECO on release 1.6's routed layout: every cell keeps its place
 and size, the masks to make again are Metal1 to Metal5 and Via1 to Via4 (``make

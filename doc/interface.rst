@@ -182,19 +182,19 @@ at one sample in 12 cycles), so an overtaken drain is always one that misses the
 signalling bit is set (below). It rises after the setting edge with the bit, and falls
 after the edge of the clearing write or with the core reset.
 
-Overrun window (releases 1.6 and 1.7). A carrier's burst can be erased by a buffer write into its
-region, which its two streams write from sample 17 of a frame, from the drain's start until
+Overrun window (releases 1.6 and 1.7). A carrier's burst can be erased by a buffer write into
+its region, which its two streams write from sample 17 of a frame, from the drain's start until
 the engine forms the burst's last beat. That beat is formed at least one cycle before it is
 first offered on ``m_axis``, and while ``m_axis_tready`` is low the engine forms a beat only
 into a free place of the demapper's two-beat output buffer, so a burst whose last beat is
-offered, or waits behind the offered beat, stays whole. An erased burst always shows its
-erasure four ways: the erased flag on its last beat, one ``OVERRUN`` record (class UED,
-reader 2), one count in ``ERASED`` and its bit in ``ERASED_LAST``. A write by a stream that
-has already delivered its ``s_axis_tlast`` for the frame erases the carrier's next burst, also
-when it comes after the current burst's last beat is formed, and while the current burst is
-pending it erases that burst as well (release 1.7). Each write that erases a burst not yet
-erased logs one ``OVERRUN`` event, so a write that erases the pending and the next burst at
-once logs one event for both, and a write whose bursts are already erased logs none. Release
+offered, or waits behind the offered beat, stays whole. An erased burst shows its erasure on
+its last beat's erased flag, in one count in ``ERASED`` and its bit in ``ERASED_LAST``, and in
+one ``OVERRUN`` record (class UED, reader 2), which one write that erases the pending and the
+next burst at once logs for both (below). A write by a stream that has already delivered its
+``s_axis_tlast`` for the frame erases the carrier's next burst, also when it comes after the
+current burst's last beat is formed, and while the current burst is pending it erases that
+burst as well (release 1.7). Each write that erases a burst not yet erased logs one ``OVERRUN``
+event, also when it erases both, and a write whose bursts are already erased logs none. Release
 1.6 erases only the pending burst in that case, and the next burst only if the stream writes
 again after the pending burst's last beat is formed. Releases 1.0 to 1.5 keep a burst open to
 erasure until the cycle after its last beat's handshake, and log a write that comes after the

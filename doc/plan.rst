@@ -176,24 +176,24 @@ missing ``s_axis_tlast`` leaves the drain to the short time-out. A late one (512
 finds its stream marked ``late``, so it closes the old frame and does not count for the
 next one. The long time-out covers the case in which fewer than eight streams deliver.
 
-Overrun. A carrier's burst is pending from the drain's start until the engine forms its
-last beat, the beat that carries the burst's erased flag (symbol 230 of a processed burst,
-or the single beat of an erased carrier). A beat is formed in the cycle in which the engine
-hands it to the demapper's two-beat output buffer, at least one cycle before it is first
-offered on ``m_axis``. A buffer write into a carrier's region erases that carrier's burst
-of the current frame when the carrier is pending, or when the writing stream has already
-delivered its ``s_axis_tlast`` for the frame (it is writing its next frame before the
-drain has started); that erasure belongs to the carrier's next burst, also when the write
-comes after the current burst's last beat is formed. A write is judged in the cycle in
-which its sample reaches the writer, two cycles before the buffer word is written. Once the
-last beat is formed the burst's data has been read, so a later write leaves it whole. The
-writer logs an erasure once per burst with error code ``OVERRUN``, the erased burst carries
-the flag, and the new frame's data is written normally. In releases 1.0 to 1.5 a burst stays
-pending until the cycle after its last beat's handshake. The first write of a frame happens at sample 17, about
-54,000 cycles after the frame starts at the real rate. The slice therefore tolerates output
-back-pressure that holds the drain for up to 50,000 cycles without loss. Longer
-back-pressure erases the overtaken bursts whose last beats are not yet formed and never
-lets them leave unflagged.
+Overrun. A carrier's burst is pending from the drain's start until the engine forms its last
+beat, the beat that carries the burst's erased flag (symbol 230 of a processed burst, or the
+single beat of an erased carrier). A beat is formed in the cycle in which the engine hands it
+to the demapper's two-beat output buffer, at least one cycle before it is first offered on
+``m_axis``. A buffer write into a carrier's region erases that carrier's burst of the current
+frame when the carrier is pending, or when the writing stream has already delivered its
+``s_axis_tlast`` for the frame (it is writing its next frame before the drain has started);
+that erasure belongs to the carrier's next burst, also when the write comes after the current
+burst's last beat is formed. A write is judged in the cycle in which its sample reaches the
+writer, two cycles before the buffer word is written. Once the last beat is formed the burst's
+data has been read, so a later write leaves it whole. The writer logs one ``OVERRUN`` event for
+each write that erases a burst not yet erased, the erased burst carries the flag, and the new
+frame's data is written normally. In releases 1.0 to 1.5 a burst stays pending until the cycle
+after its last beat's handshake. The first write of a frame happens at sample 17, about 54,000
+cycles after the frame starts at the real rate. The slice therefore tolerates output
+back-pressure that holds the drain for up to 50,000 cycles without loss. Longer back-pressure
+erases the overtaken bursts whose last beats are not yet formed and never lets them leave
+unflagged.
 
 Input spacing for a compressed testbench. The slice works for any spacing allowed by
 ``s_axis_tready``. A testbench that compresses a frame must leave the next frame's sample

@@ -500,9 +500,9 @@ The bench reaches the case at the ports with a held drain: after a core reset, t
 arrives during the held drain, stream 0 delivers it and writes samples 0 to 283 of the frame
 after, and the next drain then leaves carrier 0 as a single erased beat with its count, its
 ``ERASED_LAST`` bit and one ``OVERRUN`` record. A write that erases the pending and the next
-burst at once needs a stream that delivers a frame too short to write a word, which the next
-drain erases for framing anyway, so only the unit test and the model's tests check its single
-event.
+burst at once needs a stream whose ``s_axis_tlast`` comes before sample 17 of its frame during
+a held drain, with the stream then writing its following frame; only the unit test and the
+model's tests check its single event.
 
 In CI the five releases' patches are applied, the patched RTL is proved equal to its
 synthesized netlist, the unit tests and the wrong copy run in the patched copy, the early
